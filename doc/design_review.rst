@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. A cover marked *not yet*
+has no run behind it so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Write edges booked at acceptance: after a bank-conflict operation
+       (``DP4 r1.x, r0, r2``) slips its write by one edge, a later read of
+       ``u_rf_b1_x`` meets that write on the single-port SRAM.
+     - serious
+     - Reads and the write are booked at issue in a slot table for each
+       SRAM, and the write edge never moves.
+     - bench run ``directed`` (case ``dr1``); RTL assertion that no SRAM is
+       read and written at one edge
+   * - DR-2
+     - ``DP4 r5.x, r5, u3`` waits on its own pending write for ever;
+       ``DP3 r0.w, r0, r0`` likewise.
+     - serious
+     - Sources are checked before the destination is booked.
+     - bench run ``directed`` (cases ``dr2a``, ``dr2b``)
+   * - DR-3
+     - One pending bit cleared by the older of two writers lets a reader see
+       the older value; across ports an export sends loaded data that
+       earlier operations then overwrite.
+     - serious
+     - Acceptance order across both ports; a destination with a write in
+       flight waits; a write waits for every earlier reader of its
+       component.
+     - bench run ``directed`` (cases ``dr3_two_writers``, ``dr3_op_load``,
+       ``dr3_export_load``)
+   * - DR-4
+     - A load into the bank that a peak stream reads never finds a free edge;
+       an export held behind writes stalls the in-order intake.
+     - serious
+     - Reads book only the SRAMs that their swizzles select; loads and
+       exports book free edges; after eight cycles they hold the operation
+       in D.
+     - bench run ``workload`` (``mixed_ops_per_cycle``) and ``directed``
+       (case ``dr4``: a load and an export during a peak stream finish within
+       the bound)
+   * - DR-5
+     - A uniform load and the next object's DP4 on the same entry race.
+     - serious
+     - The active load's uniform entry is pending until its write is booked;
+       readers read after it.
+     - bench run ``directed`` (case ``dr5``)
+   * - DR-6
+     - The 20-cycle dependent read fails under contention, and a pending bit
+       cleared late makes even the uncontended read A+16.
+     - serious
+     - Each booked write keeps its edge, and a reader reads right after it
+       (A+14). The longest contended wait is stated in the specification
+       (Latency and rate).
+     - bench run ``directed`` (cases ``dr6_uncontended``,
+       ``dr6_contended``)
+   * - DR-7
+     - Registered-only ports lose or repeat an export, and an AHB-Lite slave
+       cannot insert wait states or an ERROR response.
+     - serious
+     - Outputs come from registers; inputs reach their first register
+       through the handshake logic.
+     - bench run ``directed`` (cases ``dr7_export_toggle``,
+       ``dr7_export_random``, AHB-Lite wait and ERROR cases)
+   * - DR-8
+     - A transfer is taken at the first edge of a reset and lost.
+     - serious
+     - ``op_ready``, ``ld_ready`` and ``ex_valid`` are gated at once by the
+       reset synchronizer's output.
+     - bench runs ``reset_core`` and ``reset_both`` (resets at random
+       offsets in mid-traffic; no handshake completes in reset)
+   * - DR-9
+     - A top tree balanced at the tile clock pins gives at least 140 ps of
+       skew between top and tile registers.
+     - serious
+     - The top tree is balanced at the registers of both levels, with each
+       tile's insertion delay counted at its clock pin.
+     - *not yet*: the skew and insertion-delay script on flat timing of the
+       routed top, after the first clock tree of both levels
+   * - DR-10
+     - Flipped tiles land their pins half a pitch off the top's M4 tracks.
+     - serious
+     - The lower row's origin plus the tile height is 24 nm above a multiple
+       of 48 nm.
+     - the floorplan check in CI, which tests every tile pin against the
+       top's track grid
+   * - DR-11
+     - A 10% derate on the typical-only SRAM view is too small at SS.
+     - minor
+     - The SRAM arcs are scaled by the kit's own ratio (1.45 at SS, 0.75 at
+       FF) and marked as estimates.
+     - placed timing of the top with the scaled arcs
+   * - DR-12
+     - About 800 ps of logic a cycle holds only with SLVT flops.
+     - minor
+     - The budgets are 740 ps inside a level and 600 ps across levels.
+     - placed timing of the tile and the top at SS
+   * - DR-13
+     - About 2,300 wires cross the middle of the spine, two thirds of M6.
+     - minor
+     - Sparse M6 power straps over the tiles, M4 in the spine's logic rows,
+       no detailed routing with overflow.
+     - the top's global-route congestion report and picture
+   * - DR-14
+     - ``scan_en`` held constant in both modes leaves its paths untimed.
+     - minor
+     - In ``shift`` it is a timed input.
+     - timing of the ``shift`` mode (early sign-off of both levels)
+   * - DR-15
+     - A fabric reset alone lets a transfer complete with OKAY.
+     - minor
+     - ``fab_rst_n`` is the bus reset that the master shares.
+     - bench run ``reset_fab`` (fabric reset alone in mid-traffic)
+   * - DR-16
+     - A registered ``op_ready`` needs a skid entry.
+     - minor
+     - Two-entry intake.
+     - bench run ``workload`` (``ops_per_cycle`` at 1.0)
+   * - DR-17
+     - The uniform SRAM was read before the hazard check ended.
+     - minor
+     - Every read counts from issue (DR-1).
+     - bench run ``directed`` (case ``dr5``)
+   * - DR-18
+     - Spine buses came down to tile pins on M7, which tiles do not have.
+     - minor
+     - Lane-edge pins are on M5.
+     - the floorplan check in CI (tile pin layers)
+   * - R2-1
+     - The first AHB-Lite access after a fabric reset is taken while the
+       slave is still in reset and lost.
+     - serious
+     - The address-phase register has no reset and takes the access; the
+       data phase waits until the slave leaves reset.
+     - bench run ``reset_fab`` (case ``first_access``)
+   * - R2-2
+     - An operation issued on the edge after a bank-conflict operation enters
+       the tiles at the same edge.
+     - serious
+     - No operation issues on the edge after a bank-conflict operation
+       (issue rule 5).
+     - bench run ``directed`` (case ``conflict_then_uniform``)
+   * - R2-3
+     - Loads accepted after a waiting operation take every free edge and
+       starve it.
+     - serious
+     - A load dispatches only when every earlier operation has issued, so a
+       later load never books an edge ahead of an earlier operation.
+     - bench run ``directed`` (case ``load_stream``)

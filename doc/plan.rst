@@ -1,0 +1,770 @@
+Jadraque-VALU specification
+===========================
+
+Jadraque-VALU is the FP32 dot-product ALU and register file of one shader-core
+slice. Eight lanes execute the same operation in each cycle on their own
+registers, and one source can be taken from a uniform buffer that all lanes
+share. The block is an ASAP7 hard macro with two levels. The lane tile
+``valu_lane`` is hardened once and placed eight times (``u_lane0`` to
+``u_lane7``). The top ``valu`` holds the eight tiles, the nine SRAMs and the
+top logic. The core clock runs at 1,066.67 MHz (0.9375 ns) at the slow corner
+(SS, 0.63 V, 100 C) with 5% on-chip variation.
+
+This document fixes the arithmetic, the operation format, the pipeline edge by
+edge, the ordering rules, the resets, the register map, the floorplan and the
+clocking. What is seen at the ports is tabulated in the interface guide
+(*Jadraque-VALU interface*). The reference model in ``model/valu_model.py``
+follows this document and is bit-exact with the RTL.
+
+Units and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Planned cells
+     - Contents
+   * - ``valu_lane`` (x8)
+     - tile
+     - 28,000 each
+     - operand select and hold register, swizzle, negate and absolute value,
+       four 24x24 multipliers, exponent compare, alignment, carry-save
+       reduction, adder, normalize and round, broadcast feed-through
+   * - top logic
+     - top
+     - 17,000
+     - intake, decode and issue, slot tables, SRAM read and write paths,
+       load buffer, export buffer, AHB-Lite slave, counters, resets
+   * - register file
+     - top
+     - 8 SRAMs
+     - ``fakeram7_64x256`` behind ``valu_rf_sram``, instances
+       ``u_rf_b{0,1}_{x,y,z,w}``
+   * - uniform buffer
+     - top
+     - 1 SRAM
+     - ``fakeram_256x128`` behind ``valu_ub_sram``, instance ``u_ub``
+
+The alignment window width is the RTL parameter ``ALIGN_WIDTH`` (planned 76,
+accepted 60 to 90). The first synthesis counts cells, and ``ALIGN_WIDTH`` is
+then set within its range to bring the tile nearest 28,000 cells. The chosen
+value and both counts are recorded in the run records.
+
+Data layout
+-----------
+
+A register holds one vec4 for each lane. Register ``r`` (0 to 127) lives in
+bank ``r[0]`` at SRAM row ``r[6:1]``, one SRAM for each component. An SRAM
+row holds one component for all eight lanes, lane ``i`` at bits
+``[32*i +: 32]``. A uniform entry (0 to 255) is one vec4, with x at bits
+``[31:0]`` and w at bits ``[127:96]``.
+
+On the load and export buses, lane ``i`` component ``c`` (x = 0, y = 1,
+z = 2, w = 3) is at bits ``[128*i + 32*c +: 32]``.
+
+Operation format
+----------------
+
+An operation is one 64-bit word on ``op_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - opcode
+     - 0 DP4, 1 DP3, 2 DPH, 3 EXPORT
+   * - 61:55
+     - dst
+     - destination register
+   * - 54:53
+     - dst_comp
+     - destination component (0 x to 3 w)
+   * - 52:46
+     - a_reg
+     - source A register; the exported register for EXPORT
+   * - 45:38
+     - a_swizzle
+     - source A swizzle, two bits for each component
+   * - 37
+     - a_negate
+     - negate source A
+   * - 36
+     - a_absolute
+     - absolute value of source A
+   * - 35
+     - b_uniform
+     - source B is uniform entry ``b_index``; else register ``b_index[6:0]``
+   * - 34:27
+     - b_index
+     - source B register or uniform entry
+   * - 26:19
+     - b_swizzle
+     - source B swizzle
+   * - 18
+     - b_negate
+     - negate source B
+   * - 17
+     - b_absolute
+     - absolute value of source B
+   * - 16:8
+     - reserved
+     - ignored
+   * - 7:0
+     - tag
+     - copied to ``ex_tag`` by EXPORT; ignored by the other opcodes
+
+Component ``k`` of a swizzled source is source component
+``swizzle[2*k+1:2*k]``, so ``8'hE4`` is the identity (xyzw) and ``8'h00``
+broadcasts x. For EXPORT, only ``a_reg`` and ``tag`` are used, and
+``b_index[7]`` is ignored for a register source.
+
+Lane arithmetic
+---------------
+
+Each lane computes one FP32 result from its sources A and B. ``W`` below is
+``ALIGN_WIDTH``.
+
+Source modifiers
+~~~~~~~~~~~~~~~~
+
+The swizzle is applied first. The absolute value then clears bit 31 of each
+component, and the negate then inverts bit 31. A source with both bits set is
+``-|x|``. The modifiers act on NaN patterns as on any other.
+
+Terms
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Terms
+   * - DP4
+     - ``a.x*b.x``, ``a.y*b.y``, ``a.z*b.z``, ``a.w*b.w``
+   * - DP3
+     - ``a.x*b.x``, ``a.y*b.y``, ``a.z*b.z``
+   * - DPH
+     - ``a.x*b.x``, ``a.y*b.y``, ``a.z*b.z``, ``1.0*b.w``
+
+A component that no term uses (the w components in DP3, ``a.w`` in DPH) has
+no effect on the result, whatever its pattern. The fourth DPH term is formed
+exactly as a product whose first factor is +1.0 (``32'h3F800000``).
+
+Unpacking
+~~~~~~~~~
+
+A 32-bit pattern has sign ``s`` (bit 31), exponent ``e`` (bits 30:23) and
+fraction ``f`` (bits 22:0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exponent and fraction
+     - Class
+   * - ``e = 0``
+     - zero of sign ``s`` (a subnormal input is flushed; ``f`` is ignored)
+   * - ``e = 255``, ``f = 0``
+     - infinity of sign ``s``
+   * - ``e = 255``, ``f != 0``
+     - NaN
+   * - otherwise
+     - normal, significand ``m = 2^23 + f``, value ``(-1)^s * m * 2^(e-150)``
+
+Special results
+~~~~~~~~~~~~~~~
+
+The rules below are applied in order, and the first that matches gives the
+result.
+
+1. Any factor of any term is a NaN: the result is ``32'h7FC00000``.
+2. Any term multiplies an infinity by a zero: ``32'h7FC00000``.
+3. Some terms are infinite (one factor is an infinity): each has the sign
+   ``sa ^ sb``. If both signs occur, the result is ``32'h7FC00000``.
+   Otherwise it is an infinity of that sign (``32'h7F800000`` or
+   ``32'hFF800000``), whatever the finite terms.
+4. Otherwise every term is finite, and the sum below gives the result.
+
+Every NaN result is ``32'h7FC00000``. No other NaN pattern is produced.
+
+Products
+~~~~~~~~
+
+A term with a zero factor is a zero term and takes no part in the sum, whatever
+its sign. A nonzero term ``k`` has sign ``s_k = sa ^ sb``, an exact 48-bit
+significand product ``P_k = ma * mb`` (``2^46 <= P_k < 2^48``) and an exponent
+``E_k = ea + eb`` (2 to 508). The DPH term ``1.0*b.w`` has
+``P_3 = 2^23 * mb`` and ``E_3 = 127 + eb``.
+
+If every term is a zero term, the result is +0 (``32'h00000000``).
+
+Alignment window
+~~~~~~~~~~~~~~~~
+
+``E_max`` is the largest ``E_k`` of the nonzero terms. Each nonzero term is
+placed in a window of ``W`` bits whose top two bits hold the largest product:
+
+``V_k = floor(P_k * 2^(W-48) / 2^(E_max - E_k))``
+
+Bits that fall below the window are dropped (truncation of the magnitude), and
+a term whose shift ``E_max - E_k`` is ``W`` or more contributes 0. The window
+keeps ``W - 48`` bits below the least significant bit of the largest product,
+28 bits at ``W = 76``.
+
+Sum
+~~~
+
+``S = sum over the nonzero terms of (s_k ? -V_k : V_k)``, an exact integer with
+``|S| < 2^(W+2)``. Its value stands for ``S * 2^(E_max - 252 - W)``.
+
+If ``S = 0``, the result is +0, whatever the signs of the terms. This is the
+only source of an exact zero sum, and a cancellation to zero is +0 as well.
+
+Normalize and round
+~~~~~~~~~~~~~~~~~~~
+
+The result sign is the sign of ``S``, and ``M = |S|``. ``n`` is the number of
+significant bits of ``M`` (its leading one is bit ``n - 1``).
+
+- If ``n <= 24``: ``q = M * 2^(24-n)``, exact.
+- If ``n > 24``: ``q = floor(M / 2^(n-24))`` and the remainder
+  ``R = M mod 2^(n-24)`` is compared with ``H = 2^(n-25)``. ``q`` is
+  incremented when ``R > H``, or when ``R = H`` and ``q`` is odd (round to
+  nearest, ties to even). If the increment gives ``q = 2^24``, then
+  ``q = 2^23`` and ``n`` is incremented.
+
+The biased result exponent is ``e_r = n + E_max - W - 126``.
+
+- ``e_r >= 255``: an infinity of the result sign.
+- ``e_r <= 0``: a zero of the result sign (the result is flushed after
+  rounding).
+- Otherwise the result is ``{sign, e_r[7:0], q[22:0]}``.
+
+For example, with ``W = 76``, DP4 of (1, 0, 0, 0) and (1, 0, 0, 0) has one
+nonzero term with ``P = 2^46`` and ``E = 254``. Then ``V = 2^74``, ``n = 75``
+and ``e_r = 127``, which gives ``32'h3F800000``.
+
+Lane tile
+---------
+
+The tile has no stall input. Its pipeline advances in every cycle, and each
+stage's registers are clocked through a ``valu_clock_gate`` enabled by the
+stage's valid bit. All flow control is in the top.
+
+Tile ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Meaning
+   * - ``core_clk``
+     - in
+     - lane
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - lane
+     - synchronous reset, active low, from the top's reset pipeline
+   * - ``scan_en``
+     - in
+     - lane
+     - scan shift enable
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - west, east
+     - scan chains
+   * - ``bc_in_valid``
+     - in
+     - west
+     - an operation enters the input registers at the next edge
+   * - ``bc_in_hold``
+     - in
+     - west
+     - the operand hold register captures a bank at the next edge
+   * - ``bc_in_opcode[1:0]``
+     - in
+     - west
+     - 0 DP4, 1 DP3, 2 DPH
+   * - ``bc_in_a_sel[1:0]``
+     - in
+     - west
+     - source A: 0 bank 0, 1 bank 1, 2 hold register
+   * - ``bc_in_b_sel[1:0]``
+     - in
+     - west
+     - source B: 0 bank 0, 1 bank 1, 2 uniform operand
+   * - ``bc_in_a_swizzle[7:0]``, ``bc_in_b_swizzle[7:0]``
+     - in
+     - west
+     - swizzles
+   * - ``bc_in_a_negate``, ``bc_in_a_absolute``, ``bc_in_b_negate``,
+       ``bc_in_b_absolute``
+     - in
+     - west
+     - source modifiers
+   * - ``bc_in_uniform[127:0]``
+     - in
+     - west
+     - uniform operand
+   * - ``bc_out_*``
+     - out
+     - east
+     - each ``bc_in_*`` port, passed through without a register
+   * - ``rf_rdata[255:0]``
+     - in
+     - lane
+     - register read data, bank ``b`` component ``c`` at ``[32*(4*b+c) +: 32]``
+   * - ``res_data[31:0]``
+     - out
+     - lane
+     - result
+
+The lane edge faces the spine: south for ``u_lane0`` to ``u_lane3``, north
+for the flipped ``u_lane4`` to ``u_lane7``. Each ``bc_out_*`` pin sits on the
+east edge at the same offset as its ``bc_in_*`` pin on the west edge, and each
+``scan_out`` pin at the offset of the ``scan_in`` pin of the same index.
+
+Tile timing
+~~~~~~~~~~~
+
+When ``bc_in_valid`` is high in the cycle before edge ``E``, the input
+registers capture source A (bank 0, bank 1 or the hold register, by
+``bc_in_a_sel``), source B (bank 0, bank 1 or ``bc_in_uniform``, by
+``bc_in_b_sel``) and the broadcast controls at ``E``. The result drives
+``res_data`` from edge ``E+8`` and holds until the next result replaces it.
+The latency is eight cycles for every operation and every input.
+
+When ``bc_in_hold`` is high in the cycle before edge ``H``, the hold register
+captures the four components of bank ``bc_in_a_sel[0]`` from ``rf_rdata`` at
+``H``. The top raises ``bc_in_hold`` and ``bc_in_valid`` in different cycles.
+
+A reset clears every valid bit of the tile at the next edge. Data registers
+have no reset, and ``res_data`` after a reset is unspecified until the first
+result.
+
+Timing budgets
+--------------
+
+At the slow corner an RVT scan flop leaves about 740 ps for logic and wire
+inside one level: 937.5 ps, less 28 ps of uncertainty, 97 ps of clock to
+output and 32 ps of setup, less 5% for on-chip variation. The top's clock tree
+is balanced at the registers of both levels, so a path between the top and a
+tile is timed from and to registers at the same mean arrival, and keeps about
+600 ps once 100 ps of skew are counted.
+
+Every tile port delay below counts from that mean arrival. The figures for the
+register SRAMs rest on the typical-only SRAM view scaled to the slow corner
+(see Clocking), and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile port
+     - Input or output delay (max)
+     - Derivation
+   * - ``rf_rdata``
+     - 480 ps in
+     - SRAM clock to output, about 320 ps at SS, and up to three tile columns
+       of spine wire, about 150 ps
+   * - ``bc_in_*``
+     - 520 ps in
+     - launch register in the west strip (100 ps), 30 ps to the first tile,
+       and three feed-throughs of 130 ps to the fourth tile
+   * - ``bc_out_*``
+     - 260 ps out
+     - leaves 130 ps for one feed-through, less uncertainty, after a 520 ps
+       input
+   * - ``res_data``
+     - 600 ps out
+     - wire to the farthest SRAM pair, about 250 um, the write-data mux and
+       the SRAM's setup
+   * - ``core_rst_n``
+     - 400 ps in
+     - last stage of the reset pipeline in the spine beside the tile
+   * - ``scan_en``
+     - 400 ps in
+     - timed in the ``shift`` mode only; held at 0 in ``func``
+   * - ``scan_in``, ``scan_out``
+     - 1,000 ps in, 1,000 ps out
+     - ``shift`` mode at 5 ns; the neighbor's chain end is one channel away
+
+Every minimum delay is 0, so the tile holds its own inputs and outputs
+against a neighbor with no wire delay.
+
+Top pipeline
+------------
+
+Edges are rising edges of ``core_clk``. A request is accepted at edge ``A``
+when its valid and ready were both high in the cycle before ``A``. Positions
+in a slot table count edges ahead: in the cycle before edge ``t``, slot 0 is
+edge ``t`` and slot ``k`` is edge ``t+k``.
+
+Intake and decode
+~~~~~~~~~~~~~~~~~
+
+Operations enter a two-entry operation intake, and register and uniform loads
+enter a one-entry load buffer. An order queue of three entries records
+whether each accepted request is an operation or a load, in acceptance order.
+An operation and a load accepted at the same edge are ordered operation
+first.
+
+The decode register D holds the oldest operation that has not issued. The
+oldest intake entry moves into D at an edge where D is empty or D's request
+leaves it, provided every load accepted before that operation has dispatched
+by that edge or dispatches at it. An operation accepted at ``A`` is in D from ``A+1`` at the
+earliest and issues at ``I = A+2`` at the earliest.
+
+``op_ready`` is high in the cycle after an edge at which the operation intake
+holds at most one entry, and ``ld_ready`` in the cycle after an edge at which
+the load buffer is empty. Both are registered, and both are forced low while
+the core reset is asserted.
+
+Issue of an arithmetic operation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read set of a register source is the set of its components that the
+swizzle selects for the terms that the opcode uses: components 0 to 2 of the
+swizzle for DP3 and for source A of DPH, all four otherwise. A register
+source reads one SRAM of its bank for each component in its read set, at the
+row ``reg[6:1]``.
+
+The two sources are in *bank conflict* when both are registers in the same
+bank, at different rows, and their read sets share a component. An operation
+without a bank conflict reads its register sources at ``I+1``, its uniform
+source at ``I``, enters the tiles at ``I+2`` and writes its result at
+``I+11``. An operation with a bank conflict reads source A at ``I+1`` and
+source B at ``I+2``, enters the tiles at ``I+3`` with source A from the hold
+registers, and writes at ``I+12``. When both sources name the same register,
+one read serves both.
+
+The operation in D issues at edge ``I`` when, in the cycle before ``I``:
+
+1. No write to a component or uniform entry that it reads is booked at its
+   read edge or later, and the active load has no unbooked write to one.
+2. No write to its destination component is booked after ``I``, and the
+   active load has no unbooked write to it.
+3. The active export has no unbooked read of its destination component.
+4. Each SRAM that it reads is free (no read or write booked) at its read
+   edge, the uniform SRAM has no write at ``I`` if source B is uniform, and
+   the destination SRAM is free at the write edge.
+5. No operation with a bank conflict issued at ``I-1``. The tiles take one
+   operation at each edge, so the edge after a conflicting operation carries
+   no issue.
+6. No load or export has been active for eight cycles or more with bookings
+   left to make.
+
+At issue, the reads and the write are booked in the slot tables of the SRAMs
+concerned, and the write edge never moves. A dependent operation that follows
+its producer without a gap reads at ``A+14``, where ``A`` is the producer's
+acceptance: the producer writes at ``A+13``.
+
+Register and uniform loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A load *dispatches* (becomes the active load) at an edge at which it is the
+oldest request that has not issued or dispatched, D is empty, no write to any
+of its components (or to its uniform entry) is booked, and the active export
+has no unbooked read of any of its components. There is one active load at a
+time. A register load with ``ld_mask = 0`` dispatches and completes at once.
+
+In each cycle after dispatch, the active load books a write at slot 1 for
+every component that it still has to write whose SRAM is free at slot 1 and
+is not read at slot 1 by the operation in D. After eight cycles as the active
+load, it no longer gives way to the operation in D, and rule 6 holds that
+operation. A uniform load books the uniform SRAM at slot 1 in the first
+cycle after its dispatch. A load accepted at ``L`` with nothing in its way
+dispatches at ``L+1`` and writes at ``L+3``. The load buffer is empty from the edge at which the
+last write of the load is made.
+
+A register load into register ``r`` writes component ``c`` (mask bit ``c``)
+with bits ``[128*i + 32*c +: 32]`` of ``ld_data`` for lane ``i``. A uniform
+load (``ld_uniform`` high) writes uniform entry ``ld_index`` with
+``ld_data[127:0]`` and ignores ``ld_mask``. A register load ignores
+``ld_index[7]``.
+
+Exports
+~~~~~~~
+
+An EXPORT in D dispatches (becomes the active export) at an edge at which no
+other export is active and one of the two export buffer entries is free. Its
+entry is assigned at dispatch.
+
+In each cycle after dispatch, the active export books a read at slot 1 for
+every component of its register that it has not read, when no write to that
+component is booked at slot 1 or later, the active load has no unbooked write
+to it, the SRAM is free at slot 1 after the active load's bookings of the same
+cycle, and the SRAM is not read at slot 1 by the operation in D. After eight
+cycles as the active export, it no longer gives way to the operation in D. A
+component read at edge ``t`` is captured into the export entry at ``t+1``. The
+export is complete, and stops being active, at the edge at which its last
+component is captured.
+
+The export buffer sends its entries in dispatch order. ``ex_valid`` is high in
+the cycle after an edge at which the oldest entry is complete, and an entry
+leaves at an edge where ``ex_valid`` and ``ex_ready`` are both high. An EXPORT
+accepted at ``A`` with nothing in its way dispatches at ``A+2``, reads at
+``A+4``, is captured at ``A+5`` and shows ``ex_valid`` in the cycle after
+``A+5``.
+
+Counters
+~~~~~~~~
+
+Six 32-bit counters run while ``MODE.COUNT_EN`` is set, and wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Adds one for each
+   * - ``OPS``
+     - operation accepted on the operation port (EXPORT included)
+   * - ``LOADS``
+     - load accepted on the load port
+   * - ``EXPORTS``
+     - transfer on the export port
+   * - ``CYCLES``
+     - ``core_clk`` cycle
+   * - ``SB_HOLD``
+     - cycle in which D holds an arithmetic operation that rules 1 to 3 keep
+       from issuing
+   * - ``BANK_HOLD``
+     - cycle in which D holds an arithmetic operation that meets rules 1 to 3
+       and that rules 4 to 6 keep from issuing
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+A tile returns its result eight cycles after it takes its operands, and the
+top writes it one cycle later, which is within the bound of 12 cycles from
+tile pin to tile pin.
+
+A dependent operation reads its producer's result at ``A+14`` when the
+producer issues at once and the reader's SRAMs are free at that edge, which
+is within the bound of 20 cycles.
+
+When earlier operations write the SRAM that a reader needs, the reader waits
+for a free edge. Those writes were booked by operations that issued before
+the reader reached D, so they end within 12 edges of the edge at which the
+reader entered D. With no active load or export, an operation therefore
+issues at most 13 edges after it enters D, and reads at most 14 edges after
+it. For example, a producer accepted at ``A`` writes ``r3.x`` (bank 1) at
+``A+13``, seven independent operations accepted at ``A+1`` to ``A+7`` write
+``u_rf_b1_x`` at ``A+14`` to ``A+20``, and a reader of ``r3.x`` accepted at
+``A+8`` reads at ``A+21``, 13 edges after its acceptance.
+
+A stream of DP4 operations that each read one register of one bank and one
+uniform entry, and write into the other bank, issues one operation at each
+edge: the peak rate of one operation per cycle. A vertex transform of four
+DP4 operations takes four cycles.
+
+Resets
+------
+
+Each clock domain has an active-low reset port, ``core_rst_n`` for
+``core_clk`` and ``fab_rst_n`` for ``fab_clk``. Each is asserted
+asynchronously and released through a ``valu_reset_sync`` of two stages in
+its own domain. Behind the synchronizer every reset is synchronous, because no
+ASAP7 scan flop has an asynchronous reset. Datapath registers have no reset,
+and their valid bits have one. The SRAM contents are never reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``core_rst_n``
+     - 24 cycles of ``core_clk`` and 6 of ``fab_clk`` (22.5 ns)
+     - the intake, D, the slot tables, the active load and export, the load
+       and export buffers, every operation in flight (its write is dropped),
+       ``MODE`` and the counters, the core side of the register crossing, and
+       through a two-stage pipeline the tiles' valid bits
+   * - ``fab_rst_n``
+     - 4 cycles of ``fab_clk``
+     - the AHB-Lite slave and the fabric side of the register crossing
+
+The core reset is long enough for its synchronizer and the tile pipeline,
+and for the register crossing: ``STATUS.CORE_RESET`` needs up to three
+``fab_clk`` edges to be seen, the slave one more to drop a waiting request,
+and the core side two ``core_clk`` edges to see it fall. A load that has booked some of its
+writes when the core reset is asserted leaves those components written and
+the others unchanged. The register file and uniform buffer keep every other
+value.
+
+While the core reset is asserted, ``op_ready``, ``ld_ready`` and ``ex_valid``
+are low. The registered signals are also gated by the synchronizer's output,
+which falls at once with the port, so no transfer is taken at the first edge
+of a reset. After the synchronizer releases, ``op_ready`` and ``ld_ready``
+rise in the next cycle.
+
+``fab_rst_n`` is the bus reset that the AHB-Lite master shares, and its
+release is synchronous to ``fab_clk``, as AMBA requires. The master drives
+IDLE transfers while it is asserted, and ``ahb_hreadyout`` is high. The
+address-phase register of the slave has no reset and takes a new address phase
+at every edge where ``ahb_hready`` is high. An address phase taken in the
+first cycles after the release, while the slave's synchronized reset is still
+asserted, is held, and its data phase gets wait states until the slave leaves
+reset. The slave then completes it as usual, so an access in the first cycle
+after the release is carried out.
+
+AHB-Lite registers
+------------------
+
+The slave runs on ``fab_clk``. The register map and the responses are in the
+interface guide (*Jadraque-VALU interface*, section Registers).
+
+An access to a core register sends a request to the core domain with its
+address and write data held stable, and the data phase gets wait states until
+the acknowledge returns. The crossing is a four-phase handshake through
+two-stage ``valu_sync`` synchronizers in each direction, and the slave starts
+no new request until the acknowledge of the previous one has fallen. The fabric
+side ends an access with ERROR when it sees ``STATUS.CORE_RESET`` at the start
+of the access or during its wait states, and then drops the request. A core
+reset of the minimum length lasts until that request has fallen at the core
+side, so a core register access that meets a core reset is never carried
+out.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Uncertainty (setup, hold)
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.9375 ns
+     - 5.0 ns
+     - 28 ps, 8 ps
+   * - ``fab_clk``
+     - ``fab_clk``
+     - 3.75 ns
+     - 5.0 ns
+     - 110 ps, 8 ps
+
+The two clocks are asynchronous. The tile has only ``core_clk``. In the
+``func`` mode ``scan_en`` is held at 0 by case analysis. In the ``shift`` mode
+both clock ports run at 200 MHz, and ``scan_en`` is an input with a delay, so
+its paths to the scan flops and clock gates are timed.
+
+The top's tree is balanced at the registers of both levels. Each tile's own
+insertion delay, from its timing model, is counted at its clock pin, so the
+tile clock pins are reached earlier than the top's registers by that delay.
+Skew is at most 100 ps across the registers of both levels, and the insertion
+delay from ``core_clk`` to the registers is 595 ps.
+
+The SRAM views are typical only. The constraints scale their arcs at each
+corner by the kit's own ratio for standard cells, 1.45 at SS and 0.75 at FF,
+and every figure that rests on them is an estimate.
+
+Port delays count from the mean clock arrival at the block's registers.
+Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs carry 4 fF. The
+operation port has 375 ps in and out, the load and export ports 470 ps, and
+the AHB-Lite port 1.69 ns. Every output comes from a register at its edge,
+apart from the reset gating of ``op_ready``, ``ld_ready``, ``ex_valid`` and
+``ahb_hreadyout``.
+
+Scan
+----
+
+Every flop but those of the reset synchronizers is a scan flop. Each tile has
+four chains, and in each row the chains run tile to tile, west to east,
+through facing pins on one track. A lockup latch ends every tile chain. The
+top's ``core_clk`` flops form chains of about the same length, and the
+``fab_clk`` flops form one chain of their own, so no chain changes clock.
+Chains enter on the west edge (``scan_in``) and leave on the east edge
+(``scan_out``). The block has 12 chains: chains 0 to 3 run through the upper
+row, 4 to 7 through the lower row, 8 to 10 through the top's ``core_clk``
+flops and 11 through its ``fab_clk`` flops.
+
+Floorplan
+---------
+
+The die is about 360 x 225 um (1.6:1). A horizontal spine about 70 um high
+runs across the middle. Tiles ``u_lane0`` to ``u_lane3`` stand in a row above
+it, west to east, at R0 with their lane edge facing south. Tiles ``u_lane4``
+to ``u_lane7`` stand below it, flipped (MX), so their lane edge faces north.
+Each lower tile sits under the upper tile of the same lane index minus four,
+and one column of two tiles shares the SRAM pair below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - tile
+     - about 72 x 70 um
+     - 28,000 cells at 58% starting utilization; height a multiple of
+       2.16 um (eight rows of 0.27 um and 45 M4 tracks of 0.048 um), width
+       a multiple of 0.432 um (sites of 0.054 um and M5 tracks of 0.048 um)
+   * - channel between tiles
+     - at most 10 um
+     - facing pins of neighbors joined across it on one M4 track
+   * - SRAM pair
+     - 76.5 x 46.8 um
+     - two ``fakeram7_64x256`` (33.25 x 46.8 um) at MY and R0 with their
+       pin edges facing across a channel of 10 um
+   * - spine
+     - about 70 um
+     - one SRAM height and rows of top logic above and below the pairs
+   * - west strip
+     - about 25 um
+     - port registers of the operation, load and AHB-Lite interfaces, the
+       issue logic, the uniform SRAM (16.72 x 84 um, pins facing east) and
+       the broadcast launch registers
+   * - east strip
+     - about 15 um
+     - export buffer and export port registers
+
+The four register SRAM pairs stand in the spine, one pair (banks 0 and 1 of
+one component) under each tile column, x under the first column and w under
+the fourth. The write-data muxes and the export bank mux sit in the channel
+between the two SRAMs of a pair. The read bits leave each pair toward the
+eight lanes, and no read bit crosses more than three columns. The broadcast
+launch registers in the west strip drive the west edges of ``u_lane0`` and
+``u_lane4``, and each broadcast row then crosses four tiles, about 320 um, in
+one cycle.
+
+Tiles route on M1 to M5. The top routes signals on M1 to M7, and every third
+M7 track is kept free of wires over the whole die for the GPU's
+texture-return buses. The long spine buses (read data, load data, export data
+and results) run east and west on M6 over the spine and the tile rows, and
+come down to the tiles' lane-edge pins on M5. At the middle of the spine about
+2,300 wires cross: 1,024 read, 512 load, 512 export and 256 result bits.
+That is about two thirds of the M6 tracks over the die's height, so the
+top's M6 power straps are sparse over the tile rows, M4 in the spine's logic
+rows takes the rest, and global routing must show no overflow there before
+detailed routing starts.
+
+Facing pins of neighboring tiles share one M4 track. The kit's M4 tracks lie
+at ``0.012 + 0.048*k`` um. A tile whose height is a multiple of 2.16 um and
+whose pins lie on its own M4 tracks lands its pins on the top's tracks at R0
+when its origin is a multiple of 0.048 um. Flipped (MX), a pin at offset
+``y`` lands at ``origin + height - y``, so the lower row's origin plus the
+tile height must be 24 nm above a multiple of 48 nm.
+
+Power
+-----
+
+The tile's grid is M1 and M2 rails with M5 straps, and its supply pins are
+the M5 straps. The top's grid adds M6 straps across the tiles and the spine,
+which join the tile straps and the SRAMs' M4 supply pins through M5, and M8
+and M9 straps above, which carry the supply in from the GPU's grid. The
+block's supply pins are its M9 straps, and the drop analysis feeds them at
+points on a 50 um grid, as the GPU's grid would. Static drop is at most 2% of
+the supply on each rail in total: 0.5% inside the tile and 1.5% at the top.
+The register SRAMs are taken as 3 mW each and the uniform SRAM as 2 mW, as
+estimates. SLVT cells are at most 25% of the cells.
