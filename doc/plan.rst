@@ -28,7 +28,7 @@ Units and sizes
      - Contents
    * - ``valu_lane`` (x8)
      - tile
-     - 28,000 each
+     - 13,100 each
      - operand select and hold register, swizzle, negate and absolute value,
        four 24x24 multipliers, exponent compare, alignment, carry-save
        reduction, adder, normalize and round, broadcast feed-through
@@ -47,10 +47,12 @@ Units and sizes
      - 1 SRAM
      - ``fakeram_256x128`` behind ``valu_ub_sram``, instance ``u_ub``
 
-The alignment window width is the RTL parameter ``ALIGN_WIDTH`` (planned 76,
-accepted 60 to 90). The first synthesis counts cells, and ``ALIGN_WIDTH`` is
-then set within its range to bring the tile nearest 28,000 cells. The chosen
-value and both counts are recorded in the run records.
+The alignment window width is the RTL parameter ``ALIGN_WIDTH``, accepted from
+60 to 90, and set to bring the tile nearest the 28,000 cells first planned.
+The first synthesis of the tile gave 12,021 cells at 60, 12,523 at 76 and
+13,103 at 90, so ``ALIGN_WIDTH`` is 90 and the tile's planned size is
+corrected to about 13,100 cells. No logic is added to reach a count. The
+block then holds about 122,000 cells in place of the 241,000 first planned.
 
 Data layout
 -----------
@@ -213,7 +215,7 @@ placed in a window of ``W`` bits whose top two bits hold the largest product:
 Bits that fall below the window are dropped (truncation of the magnitude), and
 a term whose shift ``E_max - E_k`` is ``W`` or more contributes 0. The window
 keeps ``W - 48`` bits below the least significant bit of the largest product,
-28 bits at ``W = 76``.
+42 bits at ``W = 90``.
 
 Sum
 ~~~
@@ -244,8 +246,8 @@ The biased result exponent is ``e_r = n + E_max - W - 126``.
   rounding).
 - Otherwise the result is ``{sign, e_r[7:0], q[22:0]}``.
 
-For example, with ``W = 76``, DP4 of (1, 0, 0, 0) and (1, 0, 0, 0) has one
-nonzero term with ``P = 2^46`` and ``E = 254``. Then ``V = 2^74``, ``n = 75``
+For example, with ``W = 90``, DP4 of (1, 0, 0, 0) and (1, 0, 0, 0) has one
+nonzero term with ``P = 2^46`` and ``E = 254``. Then ``V = 2^88``, ``n = 89``
 and ``e_r = 127``, which gives ``32'h3F800000``.
 
 Lane tile
@@ -345,6 +347,10 @@ The latency is eight cycles for every operation and every input.
 When ``bc_in_hold`` is high in the cycle before edge ``H``, the hold register
 captures the four components of bank ``bc_in_a_sel[0]`` from ``rf_rdata`` at
 ``H``. The top raises ``bc_in_hold`` and ``bc_in_valid`` in different cycles.
+
+The top never sends the code 3 on ``bc_in_a_sel``, ``bc_in_b_sel`` or
+``bc_in_opcode``. The tile takes it as the hold register, the uniform operand
+and DP4.
 
 A reset clears every valid bit of the tile at the next edge. Data registers
 have no reset, and ``res_data`` after a reset is unspecified until the first
@@ -692,7 +698,7 @@ flops and 11 through its ``fab_clk`` flops.
 Floorplan
 ---------
 
-The die is about 360 x 225 um (1.6:1). A horizontal spine about 70 um high
+The die is about 336 x 210 um (1.6:1). A horizontal spine about 110 um high
 runs across the middle. Tiles ``u_lane0`` to ``u_lane3`` stand in a row above
 it, west to east, at R0 with their lane edge facing south. Tiles ``u_lane4``
 to ``u_lane7`` stand below it, flipped (MX), so their lane edge faces north.
@@ -706,10 +712,12 @@ and one column of two tiles shares the SRAM pair below it.
      - Size
      - Derivation
    * - tile
-     - about 72 x 70 um
-     - 28,000 cells at 58% starting utilization; height a multiple of
-       2.16 um (eight rows of 0.27 um and 45 M4 tracks of 0.048 um), width
-       a multiple of 0.432 um (sites of 0.054 um and M5 tracks of 0.048 um)
+     - 66.528 x about 50 um
+     - the width makes the column pitch, tile and channel, 76.528 um, just
+       wider than an SRAM pair; the height gives 58% starting utilization for
+       13,100 cells; height a multiple of 2.16 um (eight rows of 0.27 um and
+       45 M4 tracks of 0.048 um), width a multiple of 0.432 um (sites of
+       0.054 um and M5 tracks of 0.048 um)
    * - channel between tiles
      - at most 10 um
      - facing pins of neighbors joined across it on one M4 track
@@ -718,8 +726,10 @@ and one column of two tiles shares the SRAM pair below it.
      - two ``fakeram7_64x256`` (33.25 x 46.8 um) at MY and R0 with their
        pin edges facing across a channel of 10 um
    * - spine
-     - about 70 um
-     - one SRAM height and rows of top logic above and below the pairs
+     - about 110 um
+     - one SRAM height and rows of top logic above and below the pairs; the
+       rest of the die's height at 1.6:1, which also gives the spine buses
+       more M6 tracks
    * - west strip
      - about 25 um
      - port registers of the operation, load and AHB-Lite interfaces, the
@@ -728,6 +738,9 @@ and one column of two tiles shares the SRAM pair below it.
    * - east strip
      - about 15 um
      - export buffer and export port registers
+   * - die
+     - about 336 x 210 um
+     - 25 + 4 x 66.528 + 3 x 10 + 15 um wide, 1.6:1
 
 The four register SRAM pairs stand in the spine, one pair (banks 0 and 1 of
 one component) under each tile column, x under the first column and w under
@@ -735,7 +748,7 @@ the fourth. The write-data muxes and the export bank mux sit in the channel
 between the two SRAMs of a pair. The read bits leave each pair toward the
 eight lanes, and no read bit crosses more than three columns. The broadcast
 launch registers in the west strip drive the west edges of ``u_lane0`` and
-``u_lane4``, and each broadcast row then crosses four tiles, about 320 um, in
+``u_lane4``, and each broadcast row then crosses four tiles, about 300 um, in
 one cycle.
 
 Tiles route on M1 to M5. The top routes signals on M1 to M7, and every third
@@ -744,7 +757,7 @@ texture-return buses. The long spine buses (read data, load data, export data
 and results) run east and west on M6 over the spine and the tile rows, and
 come down to the tiles' lane-edge pins on M5. At the middle of the spine about
 2,300 wires cross: 1,024 read, 512 load, 512 export and 256 result bits.
-That is about two thirds of the M6 tracks over the die's height, so the
+That is about 70% of the 3,280 M6 tracks over the die's height, so the
 top's M6 power straps are sparse over the tile rows, M4 in the spine's logic
 rows takes the rest, and global routing must show no overflow there before
 detailed routing starts.

@@ -315,16 +315,17 @@ def main(argv=None):
     arguments = parser.parse_args(argv)
 
     rng = random.Random(arguments.seed)
-    groups = [("corner", [(case, 76) for case in corner_cases(rng)])]
+    width = valu_model.DEFAULT_ALIGN_WIDTH
+    groups = [("corner", [(case, width) for case in corner_cases(rng)])]
     for name, make in (("random bits", random_bits), ("random normals", random_normals),
                        ("near exponents", near_exponents), ("cancellation", cancellation),
                        ("overflow edge", overflow_edge), ("underflow edge", underflow_edge)):
-        groups.append((name, [(make(rng), 76) for _ in range(arguments.count)]))
+        groups.append((name, [(make(rng), width) for _ in range(arguments.count)]))
     for name, make in (("exponent spread", exponent_spread), ("ties", ties)):
         cases = []
         for index in range(arguments.count):
-            width = (76, 60, 90, rng.randint(60, 90))[index % 4]
-            cases.append((make(rng, width), width))
+            spread_width = (90, 60, 76, rng.randint(60, 90))[index % 4]
+            cases.append((make(rng, spread_width), spread_width))
         groups.append((name, cases))
     widths = [(random_bits(rng), rng.randint(60, 90)) for _ in range(arguments.count // 2)]
     groups.append(("other widths", widths + [(near_exponents(rng), rng.randint(60, 90))
