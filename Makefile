@@ -1,0 +1,93 @@
+# Jadraque-VALU build
+
+DESIGN_NAME ?= valu_lane
+NUM_CORES   ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# Design
+VERILOG_FILES    = $(sort $(wildcard rtl/valu_lane*.sv)) rtl/valu_clock_gate.sv
+SYNTH_PARAMETERS ?=
+SDC_FILE         = constraints/valu_lane_func.sdc
+FLOW_SDC_FILE    = constraints/valu_lane_flow.sdc
+SDC_FILES        = $(wildcard constraints/valu_lane_*.sdc)
+
+# Platform, slow corner, RVT first
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+VT_LIST      ?= RVT LVT
+LIB_FILES    = $(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF       = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+MAKE_TRACKS  = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SET_RC_TCL   = $(PLATFORM_DIR)/setRC.tcl
+PLACE_SITE   = asap7sc7p5t
+TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+TIELO_CELL   = TIELOx1_ASAP7_75t_R
+
+# Cells kept out: the kit's congested sizes, and flops without a scan twin
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
+
+# Floorplan and placement
+CORE_UTILIZATION  ?= 58
+CORE_ASPECT_RATIO ?= 0.9722
+PLACE_DENSITY     ?= 0.68
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M5
+
+# Outputs
+RESULTS_DIR = build/$(DESIGN_NAME)
+REPORTS_DIR = $(RESULTS_DIR)/reports
+LOG_DIR     = $(RESULTS_DIR)/logs
+
+export DESIGN_NAME NUM_CORES FLOW_HOME VERILOG_FILES SYNTH_PARAMETERS SDC_FILE FLOW_SDC_FILE
+export PLATFORM_DIR LIB_FILES TECH_LEF SC_LEF MAKE_TRACKS SET_RC_TCL PLACE_SITE TAP_CELL_NAME TIELO_CELL
+export DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export RESULTS_DIR REPORTS_DIR LOG_DIR
+
+# Run a stage only when its inputs or settings have changed
+# $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
+define stage
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	@sum=$$( { sha256sum $(2); echo '$(3) $(5)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(4) ] && [ "$$(cat $(RESULTS_DIR)/$(1).stamp 2>/dev/null)" = "$$sum" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(RESULTS_DIR)/$(1).stamp; \
+	  echo "$(1): running, log in $(LOG_DIR)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if $(5) > $(LOG_DIR)/$(1).log 2>&1 && [ -s $(4) ]; then \
+	    echo "$$sum" > $(RESULTS_DIR)/$(1).stamp; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -n 25 $(LOG_DIR)/$(1).log; echo "$(1): failed, or wrote no $(4)"; exit 1; \
+	  fi; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn place image clean
+.DEFAULT_GOAL := place
+
+synth:
+	$(call stage,1_synth,$(VERILOG_FILES) $(SDC_FILES) $(SDC_FILE) tools/synthesis.tcl,$(SYNTH_PARAMETERS) $(LIB_FILES) $(SC_LEF) $(DONT_USE_CELLS),$(RESULTS_DIR)/1_synth.v,$(SYNTH_CMD))
+
+floorplan: synth
+	$(call stage,2_floorplan,$(RESULTS_DIR)/1_synth.v $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(LIB_FILES) $(SC_LEF) $(DONT_USE_CELLS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(TAP_CELL_NAME) $(TIELO_CELL),$(RESULTS_DIR)/2_floorplan.odb,$(PNR_CMD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,3_pdn,$(RESULTS_DIR)/2_floorplan.odb flow/load.tcl flow/pdn.tcl,$(LIB_FILES),$(RESULTS_DIR)/3_pdn.odb,$(PNR_CMD) flow/pdn.tcl)
+
+place: pdn
+	$(call stage,4_place,$(RESULTS_DIR)/3_pdn.odb $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/place.tcl,$(LIB_FILES) $(DONT_USE_CELLS) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(RESULTS_DIR)/4_place.odb,$(PNR_CMD) flow/place.tcl)
+
+# The place-and-route tool draws no pictures, so OpenROAD's viewer reads the DEF
+image: place
+	$(call stage,4_place_image,$(RESULTS_DIR)/4_place.def flow/image.tcl,,$(REPORTS_DIR)/4_place.png,env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -log $(LOG_DIR)/4_place_image_viewer.log flow/image.tcl)
+
+clean:
+	rm -rf $(RESULTS_DIR)

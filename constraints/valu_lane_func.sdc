@@ -1,0 +1,26 @@
+# Lane tile, functional mode
+
+# core_clk
+create_clock -name core_clk -period 937.5 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan enable
+# Held low in this mode, so the scan multiplexers and the clock gates' test enables pass functional data only.
+set_case_analysis 0 [get_ports scan_en]
+
+# Functional ports
+source [file join [file dirname [info script]] valu_lane_ports.sdc]
+
+# Scan chains
+# They carry no data in this mode, but the wires between neighbors are still timed, with 400 ps on each side.
+set_input_delay {*}$core_arrival -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_arrival -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
