@@ -1,0 +1,33 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and the specification's uncertainty. WNS
+and TNS are setup slack, hold is the worst hold slack, and overflow is global
+routing overflow. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis
+     - c3f2c0a
+     - tile
+     - synthesis
+     - +16 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 1,945
+     - First synthesis of the tile
