@@ -481,15 +481,16 @@ Register and uniform loads
 
 A load *dispatches* (becomes the active load) at an edge at which it is the
 oldest request that has not issued or dispatched, D is empty, no write to any
-of its components (or to its uniform entry) is booked, and the active export
+of its components (or to its uniform entry) is booked after that edge, and
+the active export
 has no unbooked read of any of its components. There is one active load at a
 time. A register load with ``ld_mask = 0`` dispatches and completes at once.
 
 In each cycle after dispatch, the active load books a write at slot 1 for
 every component that it still has to write whose SRAM is free at slot 1 and
-is not read at slot 1 by the operation in D. After eight cycles as the active
-load, it no longer gives way to the operation in D, and rule 6 holds that
-operation. A uniform load books the uniform SRAM at slot 1 in the first
+is not read at slot 1 by an operation that issues at the coming edge. From
+the eighth cycle as the active load on, it no longer gives way to that
+operation, and rule 6 holds it. A uniform load books the uniform SRAM at slot 1 in the first
 cycle after its dispatch. A load accepted at ``L`` with nothing in its way
 dispatches at ``L+1`` and writes at ``L+3``. The load buffer is empty from the edge at which the
 last write of the load is made.
@@ -511,8 +512,9 @@ In each cycle after dispatch, the active export books a read at slot 1 for
 every component of its register that it has not read, when no write to that
 component is booked at slot 1 or later, the active load has no unbooked write
 to it, the SRAM is free at slot 1 after the active load's bookings of the same
-cycle, and the SRAM is not read at slot 1 by the operation in D. After eight
-cycles as the active export, it no longer gives way to the operation in D. A
+cycle, and the SRAM is not read at slot 1 by an operation that issues at the
+coming edge. From the eighth cycle as the active export on, it no longer gives
+way to that operation, and rule 6 holds it. A
 component read at edge ``t`` is captured into the export entry at ``t+1``. The
 export is complete, and stops being active, at the edge at which its last
 component is captured.
@@ -683,8 +685,8 @@ Port delays count from the mean clock arrival at the block's registers.
 Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs carry 4 fF. The
 operation port has 375 ps in and out, the load and export ports 470 ps, and
 the AHB-Lite port 1.69 ns. Every output comes from a register at its edge,
-apart from the reset gating of ``op_ready``, ``ld_ready``, ``ex_valid`` and
-``ahb_hreadyout``.
+apart from the reset gating of ``op_ready``, ``ld_ready``, ``ex_valid``,
+``ahb_hreadyout`` and ``ahb_hresp``.
 
 Scan
 ----
