@@ -1,0 +1,29 @@
+// Uniform buffer SRAM
+
+module valu_ub_sram (
+  input  logic         clk,
+  input  logic         read,
+  input  logic         write,
+  input  logic [7:0]   row,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (read | write),
+    .we_in   (write),
+    .addr_in (row),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+  // Check the single port
+  always_ff @(posedge clk) begin
+    if (read) begin
+      assert (!write)
+        else $error("uniform SRAM asked to read and write on one edge");
+    end
+  end
+
+endmodule
