@@ -101,6 +101,19 @@ def corner_cases(rng):
         cases.append(plain(valu_model.DP4, [value, value, 0, 0], [ONE, 0xBF800000, 0, 0]))
         cases.append(plain(valu_model.DP3, [value, 0, value, 0x7FC00000], [0xBF800000, 0, ONE, 0]))
 
+    # special and zero factors in every term position, on either side, against small terms
+    for opcode in OPCODES:
+        for position in range(4):
+            for special in (0x7F800000, 0xFF800000, 0x7FC00000, 0x00000000, 0x80000000, 0x00400000):
+                for partner in (ONE, 0x7F000000, 0x00000000, 0x00800000):
+                    small = [0x00800000, 0x00800000, 0x00800000, 0x00800000]
+                    first = list(small)
+                    second = [ONE, ONE, ONE, ONE]
+                    first[position] = special
+                    second[position] = partner
+                    cases.append(plain(opcode, first, second))
+                    cases.append(plain(opcode, second, first))
+
     # the worked example and plain small sums
     cases.append(plain(valu_model.DP4, [ONE, 0, 0, 0], [ONE, 0, 0, 0]))
     cases.append(plain(valu_model.DP4, [ONE, 0x40000000, 0x40400000, 0x40800000],
