@@ -46,7 +46,7 @@ puts "Synthesis: [llength $clock_gates] clock gates kept"
 
 # Constrain and build
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
-synthesize
+synthesize -stages $::env(RESULTS_DIR)/1_synth_stages
 
 # Report and write
 report_results

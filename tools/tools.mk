@@ -9,5 +9,5 @@ PNR_CMD = laypnr -threads $(NUM_CORES) -no_splash -exit
 # Simulation
 SIM_CMD = poppy sim
 
-# Equivalence, with a job file
-EQUIV_CMD = eqcheck --threads $(NUM_CORES) --config
+# Equivalence, with a job file that sets the threads
+EQUIV_CMD = eqcheck --config
