@@ -5,6 +5,7 @@ NUM_CORES   ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/equiv_lane.mk
 
 # Design
 VERILOG_FILES    = $(sort $(wildcard rtl/valu_lane*.sv)) rtl/valu_clock_gate.sv
@@ -29,13 +30,15 @@ SET_RC_TCL   = $(PLATFORM_DIR)/setRC.tcl
 PLACE_SITE   = asap7sc7p5t
 TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 TIELO_CELL   = TIELOx1_ASAP7_75t_R
+LOCKUP_CELL  = DLLx1_ASAP7_75t_R
 
 # Cells kept out: the kit's congested sizes, and flops without a scan twin
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
 
 # Floorplan and placement
+# The width sets the column pitch, so the height alone follows the utilization.
 CORE_UTILIZATION  ?= 58
-CORE_ASPECT_RATIO ?= 0.9722
+TILE_WIDTH        = 66.528
 PLACE_DENSITY     ?= 0.68
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M5
@@ -46,8 +49,8 @@ REPORTS_DIR = $(RESULTS_DIR)/reports
 LOG_DIR     = $(RESULTS_DIR)/logs
 
 export DESIGN_NAME NUM_CORES FLOW_HOME VERILOG_FILES SYNTH_PARAMETERS SDC_FILE FLOW_SDC_FILE
-export PLATFORM_DIR LIB_FILES TECH_LEF SC_LEF MAKE_TRACKS SET_RC_TCL PLACE_SITE TAP_CELL_NAME TIELO_CELL
-export DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export PLATFORM_DIR LIB_FILES TECH_LEF SC_LEF MAKE_TRACKS SET_RC_TCL PLACE_SITE TAP_CELL_NAME TIELO_CELL LOCKUP_CELL
+export DONT_USE_CELLS CORE_UTILIZATION TILE_WIDTH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export RESULTS_DIR REPORTS_DIR LOG_DIR
 
 # Run a stage only when its inputs or settings have changed
@@ -70,24 +73,43 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place image clean
+.PHONY: synth floorplan pdn place image equiv check-floorplan ci-lane clean
 .DEFAULT_GOAL := place
 
 synth:
 	$(call stage,1_synth,$(VERILOG_FILES) $(SDC_FILES) $(SDC_FILE) tools/synthesis.tcl,$(SYNTH_PARAMETERS) $(LIB_FILES) $(SC_LEF) $(DONT_USE_CELLS),$(RESULTS_DIR)/1_synth.v,$(SYNTH_CMD))
 
 floorplan: synth
-	$(call stage,2_floorplan,$(RESULTS_DIR)/1_synth.v $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(LIB_FILES) $(SC_LEF) $(DONT_USE_CELLS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(TAP_CELL_NAME) $(TIELO_CELL),$(RESULTS_DIR)/2_floorplan.odb,$(PNR_CMD) flow/floorplan.tcl)
+	$(call stage,2_floorplan,$(RESULTS_DIR)/1_synth.v $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(LIB_FILES) $(SC_LEF) $(DONT_USE_CELLS) $(CORE_UTILIZATION) $(TILE_WIDTH) $(TAP_CELL_NAME) $(TIELO_CELL),$(RESULTS_DIR)/2_floorplan.odb,$(PNR_CMD) flow/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,3_pdn,$(RESULTS_DIR)/2_floorplan.odb flow/load.tcl flow/pdn.tcl,$(LIB_FILES),$(RESULTS_DIR)/3_pdn.odb,$(PNR_CMD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,4_place,$(RESULTS_DIR)/3_pdn.odb $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/place.tcl,$(LIB_FILES) $(DONT_USE_CELLS) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(RESULTS_DIR)/4_place.odb,$(PNR_CMD) flow/place.tcl)
+	$(call stage,4_place,$(RESULTS_DIR)/3_pdn.odb $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/place.tcl flow/scan_stitch.tcl,$(LIB_FILES) $(DONT_USE_CELLS) $(LOCKUP_CELL) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(RESULTS_DIR)/4_place.odb,$(PNR_CMD) flow/place.tcl)
 
 # The place-and-route tool draws no pictures, so OpenROAD's viewer reads the DEF
 image: place
 	$(call stage,4_place_image,$(RESULTS_DIR)/4_place.def flow/image.tcl,,$(REPORTS_DIR)/4_place.png,env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -log $(LOG_DIR)/4_place_image_viewer.log flow/image.tcl)
+
+# Equivalence of the placed netlist with the RTL
+equiv: place
+	$(equiv_lane)
+
+# Floorplan and scan targets, on the placed tile and on broken copies of it
+check-floorplan: place
+	env PNR_CMD='$(PNR_CMD)' tests/floorplan/run_checks.sh
+
+# The tile's share of continuous integration, from a clean build folder
+ci-lane:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory clean && \
+	  $(MAKE) --no-print-directory place && \
+	  $(MAKE) --no-print-directory check-floorplan && \
+	  $(MAKE) --no-print-directory equiv && \
+	  signoff run signoff/valu_lane.toml -j $(NUM_CORES) --early $(RESULTS_DIR)/4_place.def --out build/signoff/early_$(DESIGN_NAME); \
+	then echo "ci-lane: passed in $$(( $$(date +%s) - start )) s"; \
+	else echo "ci-lane: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi
 
 clean:
 	rm -rf $(RESULTS_DIR)

@@ -19,8 +19,8 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] valu_lane_ports.sdc]
 
 # Scan chains
-# They carry no data in this mode, but the wires between neighbors are still timed, with 400 ps on each side.
-set_input_delay {*}$core_arrival -max 400 [get_ports {scan_in[*]}]
+# They carry no data in this mode, but the wires between neighbors are still timed. Each chain ends in a lockup latch that opens at the falling edge, so scan_out changes about 570 ps after the rising edge. The output budget is therefore 250 ps and the next tile's input budget 650 ps.
+set_input_delay {*}$core_arrival -max 650 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_arrival -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_arrival -max 250 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]

@@ -402,9 +402,11 @@ register SRAMs rest on the typical-only SRAM view scaled to the slow corner
      - 1,000 ps in, 1,000 ps out
      - ``shift`` mode at 5 ns; the neighbor's chain end is one channel away
    * - ``scan_in``, ``scan_out``
-     - 400 ps in, 400 ps out
+     - 650 ps in, 250 ps out
      - ``func`` mode, where the paths exist but carry no function; the
-       budget keeps them constrained without an exception
+       budget keeps them constrained without an exception, and leaves the
+       lockup latch, which opens at the falling edge (469 ps), time to reach
+       ``scan_out``
 
 Every minimum delay is 0, so the tile holds its own inputs and outputs
 against a neighbor with no wire delay.

@@ -7,7 +7,7 @@ foreach lef $::env(SC_LEF) {
 }
 read_verilog $::env(RESULTS_DIR)/1_synth.v
 link_design $::env(DESIGN_NAME)
-read_sdc $::env(FLOW_SDC_FILE)
+read_sdc_strict $::env(FLOW_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -22,24 +22,35 @@ foreach inst [$block getInsts] {
 }
 
 # Size the outline
-# The height is set first in whole 2.16 um steps (8 rows, 45 M4 tracks), and the width follows the area in 0.432 um steps (8 sites, 9 M5 tracks), so every copy lands on the same grids. The core leaves two rows free at the lane edge, where the M5 pins clear the straps, and one at the north edge, which keeps the last rail and the strap ends inside the outline.
+# The width is fixed by the column pitch, and the height follows the area in whole 2.16 um steps (8 rows, 45 M4 tracks), so every copy lands on the same grids.
+# The core stops two rows short of the lane edge, so that the M5 pins there have room to turn before the M5 straps begin, and one row short of the north edge, so that the last rail and the strap ends stay inside the outline.
+# It also stops one site short of the west and east edges, because rails that reach the outline become supply pins on M2.
 set lane_margin 0.54
 set north_margin 0.27
+set side_margin 0.054
 set height_step 2.16
-set width_step 0.432
+set width $::env(TILE_WIDTH)
+set core_width [expr {$width - 2 * $side_margin}]
 set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set height [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO)) + $lane_margin + $north_margin}]
+set height [expr {$core_area / $core_width + $lane_margin + $north_margin}]
 set height [format %.3f [expr {round($height / $height_step) * $height_step}]]
 set core_top [expr {$height - $north_margin}]
-set width [expr {$core_area / ($core_top - $lane_margin)}]
-set width [format %.3f [expr {round($width / $width_step) * $width_step}]]
-set utilization [expr {100.0 * $cell_area / ($width * ($core_top - $lane_margin))}]
+set utilization [expr {100.0 * $cell_area / ($core_width * ($core_top - $lane_margin))}]
 puts [format "Floorplan: cells %d, area %.1f um2, outline %s x %s um, starting utilization %.1f%%" \
   [llength [$block getInsts]] $cell_area $width $height $utilization]
 
+# Record the starting utilization
+set channel [open $::env(REPORTS_DIR)/2_floorplan.rpt w]
+puts $channel [format "synth_cells %d" [llength [$block getInsts]]]
+puts $channel [format "synth_area_um2 %.3f" $cell_area]
+puts $channel [format "outline_um %s %s" $width $height]
+puts $channel [format "core_um %.3f %.3f %.3f %.3f" $side_margin $lane_margin [expr {$width - $side_margin}] $core_top]
+puts $channel [format "starting_utilization_pct %.2f" $utilization]
+close $channel
+
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $width $height] \
-  -core_area [list 0 $lane_margin $width $core_top]
+  -core_area [list $side_margin $lane_margin [expr {$width - $side_margin}] $core_top]
 source $::env(MAKE_TRACKS)
 
 # Find the pin tracks
@@ -84,7 +95,7 @@ proc spread {pins tracks} {
 }
 
 # Order the broadcast from south to north
-# The uniform operand lies next to the lane edge, since it meets the register data at the operand multiplexers. The controls lie above it and the scan inputs at the top.
+# The uniform operand lies next to the lane edge, since it meets the register data at the operand multiplexers, and the controls lie above it.
 set broadcast_fields {uniform b_sel b_swizzle b_negate b_absolute a_sel a_swizzle a_negate a_absolute opcode hold valid}
 set west_pins {}
 foreach field $broadcast_fields {
@@ -92,9 +103,18 @@ foreach field $broadcast_fields {
   if {![llength $bits]} { error "no port bc_in_$field" }
   lappend west_pins {*}$bits
 }
-lappend west_pins {*}[ports_named $block scan_in]
-if {[llength $west_pins] != [llength [ports_named $block {bc_in_\w+}]] + [llength [ports_named $block scan_in]]} {
+if {[llength $west_pins] != [llength [ports_named $block {bc_in_\w+}]]} {
   error "the west edge does not hold every bc_in port"
+}
+
+# Put each scan input in the middle of its chain's band
+# The chains are stitched in four bands of equal flop count from south to north, chain 0 lowest, so a chain enters and leaves the tile beside its own flops.
+set scan_pins [ports_named $block scan_in]
+set chain_count [llength $scan_pins]
+set pin_count [expr {[llength $west_pins] + $chain_count}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set position [expr {int(($chain + 0.5) * $pin_count / $chain_count)}]
+  set west_pins [linsert $west_pins $position [lindex $scan_pins $chain]]
 }
 
 # Place the west and east edges

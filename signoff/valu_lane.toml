@@ -55,17 +55,22 @@ output_ns = [0.0, 1.0]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.25]
 
 [files]
 synth = "build/valu_lane/1_synth.v"
 def = "build/valu_lane/6_final.def"
 gds = "build/valu_lane/6_final.gds"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Each scan chain ends in a latch that is open while core_clk is low, so that the first flop of the next tile holds its bit across the clock skew between tiles."
 
 [[inserted]]
 hold = { scan_en = 0 }
