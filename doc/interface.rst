@@ -226,11 +226,13 @@ with a two-cycle ERROR response. ``ahb_haddr[11:0]`` is decoded in full.
      - read
      - fabric
      - 0x56414C55
-     - block identifier   * - 0x004
+     - block identifier
+   * - 0x004
      - ``STATUS``
      - read
      - fabric
-     - see contents     - bit 0 ``CORE_RESET``: the core reset, synchronized to ``fab_clk``
+     - see contents
+     - bit 0 ``CORE_RESET``: the core reset, synchronized to ``fab_clk``
        (two edges late); other bits 0
    * - 0x010
      - ``MODE``
