@@ -27,6 +27,9 @@ TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF       = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 MAKE_TRACKS  = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SET_RC_TCL   = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES    = $(PLATFORM_DIR)/rcx_patterns.rules
+SC_GDS       = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PLACE_SITE   = asap7sc7p5t
 TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 TIELO_CELL   = TIELOx1_ASAP7_75t_R
@@ -43,14 +46,37 @@ PLACE_DENSITY     ?= 0.68
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M5
 
+# Corners from the clock tree on
+CORNERS           = slow fast
+SLOW_LIB_FILES    = $(LIB_FILES)
+FAST_LIB_FILES    = $(subst _SS_,_FF_,$(LIB_FILES))
+TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
+
+# Clock tree and timing repair
+MIN_CLOCK_ROUTING_LAYER = M4
+CTS_BUFFERS          = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_R
+CTS_CLUSTER_SIZE     = 20
+CTS_CLUSTER_DIAMETER = 25
+CTS_MAX_SKEW         = 20
+HOLD_MARGIN          = 10
+
+# Routing
+ROUTING_ADJUSTMENT = 0.25
+FILL_CELLS         = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                       $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
 # Outputs
 RESULTS_DIR = build/$(DESIGN_NAME)
 REPORTS_DIR = $(RESULTS_DIR)/reports
 LOG_DIR     = $(RESULTS_DIR)/logs
 
 export DESIGN_NAME NUM_CORES FLOW_HOME VERILOG_FILES SYNTH_PARAMETERS SDC_FILE FLOW_SDC_FILE
-export PLATFORM_DIR LIB_FILES TECH_LEF SC_LEF MAKE_TRACKS SET_RC_TCL PLACE_SITE TAP_CELL_NAME TIELO_CELL LOCKUP_CELL
+export PLATFORM_DIR LIB_FILES TECH_LEF SC_LEF SC_GDS KLAYOUT_TECH_FILE MAKE_TRACKS SET_RC_TCL RCX_RULES PLACE_SITE TAP_CELL_NAME TIELO_CELL LOCKUP_CELL
 export DONT_USE_CELLS CORE_UTILIZATION TILE_WIDTH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export CORNERS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
+export MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN
+export ROUTING_ADJUSTMENT FILL_CELLS
 export RESULTS_DIR REPORTS_DIR LOG_DIR
 
 # Run a stage only when its inputs or settings have changed
@@ -73,7 +99,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place image equiv check-floorplan ci-lane clean
+.PHONY: synth floorplan pdn place cts groute route final lane-views image image-route equiv check-floorplan ci-lane clean
 .DEFAULT_GOAL := place
 
 synth:
@@ -88,9 +114,46 @@ pdn: floorplan
 place: pdn
 	$(call stage,4_place,$(RESULTS_DIR)/3_pdn.odb $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/place.tcl flow/scan_stitch.tcl,$(LIB_FILES) $(DONT_USE_CELLS) $(LOCKUP_CELL) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(RESULTS_DIR)/4_place.odb,$(PNR_CMD) flow/place.tcl)
 
+cts: place
+	$(call stage,5_cts,$(RESULTS_DIR)/4_place.odb $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/cts.tcl flow/check_placed.tcl flow/clock_report.tcl,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(MIN_CLOCK_ROUTING_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SKEW) $(HOLD_MARGIN),$(RESULTS_DIR)/5_cts.odb,$(PNR_CMD) flow/cts.tcl)
+
+groute: cts
+	$(call stage,6_groute,$(RESULTS_DIR)/5_cts.odb $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/groute.tcl flow/check_placed.tcl,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN),$(RESULTS_DIR)/6_groute.odb,$(PNR_CMD) flow/groute.tcl)
+	@sed -n '/Final congestion report/,/^Total/p' $(LOG_DIR)/6_groute.log > $(REPORTS_DIR)/6_groute_overflow.rpt
+	@cat $(REPORTS_DIR)/6_groute_overflow.rpt
+
+route: groute
+	$(call stage,7_route,$(RESULTS_DIR)/6_groute.odb $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/route.tcl,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(FILL_CELLS),$(RESULTS_DIR)/7_route.odb,$(PNR_CMD) flow/route.tcl)
+
+final: route
+	$(call stage,8_final,$(RESULTS_DIR)/7_route.odb $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/final.tcl flow/clock_report.tcl,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(RCX_RULES),$(RESULTS_DIR)/8_final.odb,$(PNR_CMD) flow/final.tcl)
+	$(call stage,8_final_gds,$(RESULTS_DIR)/8_final.def flow/gds_merge.py,$(SC_GDS) $(SC_LEF) $(KLAYOUT_TECH_FILE),$(RESULTS_DIR)/8_final.gds,klayout -zz -r flow/gds_merge.py)
+
+# Views for the top, each timing model in a session of its own
+# The models come from the layout's constraints without their driving cells, which would be counted into every arc.
+VIEWS_DIR = $(RESULTS_DIR)/views
+export VIEWS_DIR
+VIEW_STAGE = $(RESULTS_DIR)/8_final.odb $(RESULTS_DIR)/8_final.spef $(SDC_FILES) flow/views.tcl
+
+lane-views: final
+	@mkdir -p $(VIEWS_DIR)/sdc
+	@for sdc in $(SDC_FILES); do grep -v set_driving_cell $$sdc > $(VIEWS_DIR)/sdc/$$(basename $$sdc); done
+	$(call stage,9_views_SS,$(VIEW_STAGE),$(SLOW_LIB_FILES),$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib,env VIEW_CORNER=SS VIEW_LIB_FILES='$(SLOW_LIB_FILES)' $(PNR_CMD) flow/views.tcl)
+	$(call stage,9_views_TT,$(VIEW_STAGE),$(TYPICAL_LIB_FILES),$(VIEWS_DIR)/$(DESIGN_NAME)_TT.lib,env VIEW_CORNER=TT VIEW_LIB_FILES='$(TYPICAL_LIB_FILES)' $(PNR_CMD) flow/views.tcl)
+	$(call stage,9_views_FF,$(VIEW_STAGE),$(FAST_LIB_FILES),$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib,env VIEW_CORNER=FF VIEW_LIB_FILES='$(FAST_LIB_FILES)' $(PNR_CMD) flow/views.tcl)
+	@test -s $(VIEWS_DIR)/$(DESIGN_NAME).lef || { echo "lane-views: no abstract"; exit 1; }
+	@cp $(RESULTS_DIR)/8_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	@cp $(RESULTS_DIR)/8_final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
+	@cp $(RESULTS_DIR)/8_final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
+	@cp $(REPORTS_DIR)/clock_insertion.rpt $(VIEWS_DIR)/
+	@echo "lane-views: written to $(VIEWS_DIR)"; ls $(VIEWS_DIR)
+
 # The place-and-route tool draws no pictures, so OpenROAD's viewer reads the DEF
 image: place
-	$(call stage,4_place_image,$(RESULTS_DIR)/4_place.def flow/image.tcl,,$(REPORTS_DIR)/4_place.png,env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -log $(LOG_DIR)/4_place_image_viewer.log flow/image.tcl)
+	$(call stage,4_place_image,$(RESULTS_DIR)/4_place.def flow/image.tcl,,$(REPORTS_DIR)/4_place.png,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=4_place openroad -threads $(NUM_CORES) -no_splash -gui -log $(LOG_DIR)/4_place_image_viewer.log flow/image.tcl)
+
+image-route: final
+	$(call stage,8_final_image,$(RESULTS_DIR)/8_final.def flow/image.tcl,,$(REPORTS_DIR)/8_final.png,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=8_final openroad -threads $(NUM_CORES) -no_splash -gui -log $(LOG_DIR)/8_final_image_viewer.log flow/image.tcl)
 
 # Equivalence of the placed netlist with the RTL
 equiv: place

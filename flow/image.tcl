@@ -1,10 +1,11 @@
-# Placed tile picture
+# Tile picture
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/4_place.def
+set stage $::env(IMAGE_STAGE)
+read_def $::env(RESULTS_DIR)/$stage.def
 
 # Hide the rails and cell labels, so that cells, straps and pins show
 gui::set_display_controls "Layers/M1" visible false
@@ -18,5 +19,5 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list [expr {[$die xMin] / double($dbu) - 1}] [expr {[$die yMin] / double($dbu) - 1}] \
   [expr {[$die xMax] / double($dbu) + 1}] [expr {[$die yMax] / double($dbu) + 1}]]
-save_image -area $area -width 1000 $::env(REPORTS_DIR)/4_place.png
+save_image -area $area -width 1000 $::env(REPORTS_DIR)/$stage.png
 exit

@@ -2,8 +2,18 @@
 
 set_thread_count $::env(NUM_CORES)
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# Read the slow corner alone, or each corner that the stage names with its own libraries
+if {[info exists layout_corners]} {
+  define_corners {*}$layout_corners
+  foreach corner $layout_corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # Read constraints, and stop on any name in them that matches nothing

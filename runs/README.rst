@@ -31,3 +31,25 @@ routing overflow. A dash means the stage did not produce the figure.
      - \-
      - 1,945
      - First synthesis of the tile
+   * - tile route, first whole sign-off (FAIL on record alone)
+     - \-
+     - tile
+     - GDS and views, sign-off
+     - +29.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,268
+     - Lane tile clock tree, routing and sign-off
+   * - tile route, whole sign-off after the record (PASS)
+     - \-
+     - tile
+     - GDS and views, sign-off
+     - +29.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,268
+     - Lane tile clock tree, routing and sign-off

@@ -64,8 +64,8 @@ output_ns = [0.0, 0.25]
 
 [files]
 synth = "build/valu_lane/1_synth.v"
-def = "build/valu_lane/6_final.def"
-gds = "build/valu_lane/6_final.gds"
+def = "build/valu_lane/8_final.def"
+gds = "build/valu_lane/8_final.gds"
 
 [[allow]]
 what = "latch"
