@@ -32,7 +32,7 @@ routing overflow. A dash means the stage did not produce the figure.
      - 1,945
      - First synthesis of the tile
    * - tile route, first whole sign-off (FAIL on record alone)
-     - \-
+     - f17027c
      - tile
      - GDS and views, sign-off
      - +29.0
@@ -43,7 +43,7 @@ routing overflow. A dash means the stage did not produce the figure.
      - 2,268
      - Lane tile clock tree, routing and sign-off
    * - tile route, whole sign-off after the record (PASS)
-     - \-
+     - f17027c
      - tile
      - GDS and views, sign-off
      - +29.0
