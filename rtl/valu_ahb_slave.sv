@@ -131,7 +131,10 @@ module valu_ahb_slave (
   always_comb begin
     state_next = state;
     if (!reset_n) begin
-      if (state == HELD || (ahb_hready && phase_active)) begin
+      // Keep a held address phase only while its wait states last. The bus
+      // reset drives IDLE with ahb_hready high, so a state left from power-up
+      // is cleared at its first edge.
+      if ((state == HELD && !ahb_hready) || (ahb_hready && phase_active)) begin
         state_next = HELD;
       end else begin
         state_next = IDLE;
