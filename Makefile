@@ -6,6 +6,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 
 include tools/tools.mk
 include tools/equiv_lane.mk
+include tests/netlist.mk
 
 # Design
 VERILOG_FILES    = $(sort $(wildcard rtl/valu_lane*.sv)) rtl/valu_clock_gate.sv
