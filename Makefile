@@ -7,6 +7,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 include tools/tools.mk
 include tools/equiv_lane.mk
 include tests/netlist.mk
+include flow/valu.mk
 
 # Design
 VERILOG_FILES    = $(sort $(wildcard rtl/valu_lane*.sv)) rtl/valu_clock_gate.sv
