@@ -178,3 +178,4 @@ ci-lane:
 
 clean:
 	rm -rf $(RESULTS_DIR)
+include ci.mk

@@ -1,0 +1,38 @@
+# Continuous integration
+
+CI_JOBS ?= 8
+
+.PHONY: ci ci-model ci-bench ci-valu ci-checks
+
+# Run every part, stop at the first failure
+ci:
+	@start=$$(date +%s); \
+	for part in ci-model ci-bench ci-lane lane-views ci-valu ci-checks; do \
+	  echo "ci: $$part"; \
+	  if ! $(MAKE) --no-print-directory $$part; then \
+	    echo "ci: FAILED in $$part after $$(( $$(date +%s) - start )) s"; exit 1; \
+	  fi; \
+	done; \
+	echo "ci: passed in $$(( $$(date +%s) - start )) s"
+
+# Model against exact arithmetic, and the lane vectors against the model
+ci-model:
+	tests/model/run_model_checks.sh
+
+# Benches of both levels on the RTL, with their mutants
+ci-bench:
+	signoff run signoff/valu_lane.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_bench_valu_lane
+	signoff run signoff/valu.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_bench_valu
+
+# Top synthesis, early sign-off of its netlist, and its placement
+ci-valu:
+	$(MAKE) --no-print-directory valu-clean
+	$(MAKE) --no-print-directory valu-synth
+	signoff run signoff/valu.toml -j $(CI_JOBS) --early build/valu/1_synth.v --out build/signoff/early_valu
+	$(MAKE) --no-print-directory valu-place
+
+# Scan shift through the routed tile, and reset from unknown values on the
+# routed tile and the synthesized top, each against a broken copy as well
+ci-checks:
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory xprop-sim
