@@ -1167,12 +1167,55 @@ module valu_tb;
     push_load(1'b0, {$urandom % 2, 7'(pool_register())}, mask, random_register_data(special_percent), 0, 0, after_ops);
   endfunction
 
+  // Designed pairs: r32 to r47 as source A and r48 to r63 as source B, loaded
+  // for one operation template each with a lane kind drawn in every lane. Only
+  // their own reloads write them, and pairs 0, 1, 4, 5 and so on read both
+  // sources from one bank.
+  localparam int PAIRS = 16;
+  int designed_percent = 0;
+  logic [63:0] pair_template [PAIRS];
+
+  function automatic int pair_a(input int pair);
+    return 32 + pair;
+  endfunction
+
+  function automatic int pair_b(input int pair);
+    return 48 + (pair ^ ((pair >> 1) & 1));
+  endfunction
+
+  function automatic void push_pair_load(input int pair, input longint after_ops);
+    logic [1023:0] a_bus;
+    logic [1023:0] b_bus;
+    designed_buses(pair_template[pair], a_bus, b_bus);
+    push_load(1'b0, pair_a(pair), 4'hF, a_bus, 0, 1'b0, after_ops);
+    push_load(1'b0, pair_b(pair), 4'hF, b_bus, 0, 1'b0, after_ops);
+  endfunction
+
+  // Reads one pair into a pool register, exports it at once, and reloads the
+  // pair after the read half the time
+  function automatic void push_pair_operation();
+    operation_t op;
+    int pair;
+    pair = $urandom % PAIRS;
+    op = pair_template[pair];
+    op.dst = 7'(pool_register());
+    op.dst_comp = 2'($urandom);
+    op.a_reg = 7'(pair_a(pair));
+    op.b_index = {1'($urandom), 7'(pair_b(pair))};
+    op.reserved = 9'($urandom);
+    op.tag = 8'($urandom);
+    push_op(op);
+    push_op(export_op(op.dst, op.tag));
+    if ($urandom % 2) push_pair_load(pair, ops_accepted + op_queue.size());
+  endfunction
+
   // Operations with gaps, and loads paced against them
   task automatic random_traffic(input int operations, input int loads_per_hundred);
     longint base;
     base = ops_accepted;
     for (int i = 0; i < operations; i++) begin
-      if (int'($urandom % 100) < op_gap_percent) push_op(random_operation(), core_edge + 1 + $urandom % 6);
+      if (designed_percent > 0 && int'($urandom % 100) < designed_percent) push_pair_operation();
+      else if (int'($urandom % 100) < op_gap_percent) push_op(random_operation(), core_edge + 1 + $urandom % 6);
       else push_op(random_operation());
       if (int'($urandom % 100) < loads_per_hundred) push_random_load(base + i);
       while (op_queue.size() > 8) @(core_cycle_done);

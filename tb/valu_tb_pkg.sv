@@ -316,6 +316,343 @@ package valu_tb_pkg;
     return bus;
   endfunction
 
+  // ---------------------------------------------------------------------
+  // Operand kinds of the lane tile's own vectors
+  //
+  // A kind gives up to four factor pairs, as the terms should see them after
+  // the swizzle and modifiers. Pair k holds x in bits [64*k +: 32] and y in
+  // bits [64*k+32 +: 32].
+
+  typedef enum int {
+    KIND_BITS,
+    KIND_NORMALS,
+    KIND_NEAR,
+    KIND_CANCEL,
+    KIND_EXACT,
+    KIND_SINGLE,
+    KIND_SPREAD,
+    KIND_TIE,
+    KIND_STICKY,
+    KIND_OVERFLOW,
+    KIND_UNDERFLOW,
+    KIND_SPECIAL
+  } kind_t;
+
+  localparam int KINDS = 12;
+
+  typedef struct packed {
+    logic [255:0] pairs;
+    int count;
+  } terms_t;
+
+  typedef struct packed {
+    logic [127:0] a;
+    logic [127:0] b;
+  } operands_t;
+
+  function automatic int clamp(input int value, input int low, input int high);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic logic [31:0] pattern(input bit sign, input int exponent, input logic [22:0] fraction);
+    return {sign, 8'(exponent), fraction};
+  endfunction
+
+  function automatic logic [31:0] random_normal(input int low, input int high);
+    return pattern(1'($urandom), random_range(low, high), 23'($urandom));
+  endfunction
+
+  // Two normal factors whose biased exponents add up to sum
+  function automatic logic [63:0] factor_pair(input int sum);
+    int first;
+    sum = clamp(sum, 2, 508);
+    first = random_range(sum - 254 > 1 ? sum - 254 : 1, sum - 1 < 254 ? sum - 1 : 254);
+    return {random_normal(sum - first, sum - first), random_normal(first, first)};
+  endfunction
+
+  // Two powers of two whose exponents add up to sum, so the product is one bit
+  function automatic logic [63:0] power_pair(input int sum, input bit negative);
+    int first;
+    sum = clamp(sum, 2, 508);
+    first = random_range(sum - 254 > 1 ? sum - 254 : 1, sum - 1 < 254 ? sum - 1 : 254);
+    return {pattern(negative, sum - first, 23'd0), pattern(1'b0, first, 23'd0)};
+  endfunction
+
+  function automatic logic [63:0] zero_pair();
+    return {random_normal(1, 254), 1'($urandom), 31'd0};
+  endfunction
+
+  function automatic void add_pair(inout terms_t terms, input logic [63:0] pair);
+    terms.pairs[64*terms.count +: 64] = pair;
+    terms.count++;
+  endfunction
+
+  function automatic logic [31:0] special_pattern();
+    logic [31:0] specials [13];
+    specials = '{32'h00000000, 32'h80000000, 32'h00000001, 32'h807FFFFF, 32'h00800000, 32'h3F800000,
+                 32'hBF800000, 32'h7F7FFFFF, 32'h7F800000, 32'hFF800000, 32'h7FC00000, 32'h7F800001,
+                 32'hFFFFFFFF};
+    return specials[$urandom % 13];
+  endfunction
+
+  // A tie at the rounding point. One factor of x*y is a power of two, so the
+  // product ends 24 bits below its leading one, and the half term sits on the
+  // bit below that. The sum's q is x's significand when the half term has the
+  // product's sign and one less otherwise, and parity (0 or 1) fixes its last
+  // bit.
+  function automatic void tie_terms(inout terms_t terms, output int base, input int parity);
+    int exponent;
+    logic [31:0] x;
+    logic [31:0] y;
+    logic [31:0] half;
+    base = random_range(160, 340);
+    exponent = random_range(base - 254 > 1 ? base - 254 : 1, base - 127);
+    x = pattern(1'($urandom), exponent, 23'($urandom));
+    y = pattern(1'($urandom), base - exponent, 23'd0);
+    half = pattern(1'($urandom), base - 151, 23'd0);
+    if (parity >= 0) x[0] = 1'(parity) ^ (half[31] != (x[31] ^ y[31]));
+    add_pair(terms, {y, x});
+    add_pair(terms, {PLUS_ONE, half});
+  endfunction
+
+  // Factor pairs of one kind. A shift of -1 draws the distance of the small
+  // terms, and a tie takes no nudge at shift 0.
+  function automatic terms_t kind_terms(input kind_t kind, input int shift = -1, input int parity = -1);
+    /* verilator no_inline_task */
+    terms_t terms;
+    int sum;
+    int base;
+    int bits;
+    logic [63:0] pair;
+    logic [63:0] other;
+    terms = '0;
+    case (kind)
+      KIND_BITS:
+        for (int k = 0; k < 4; k++) add_pair(terms, {$urandom, $urandom});
+      KIND_NORMALS:
+        for (int k = 0; k < 4; k++) add_pair(terms, {random_normal(64, 190), random_normal(64, 190)});
+      KIND_NEAR: begin
+        sum = random_range(80, 430);
+        for (int k = 0; k < 4; k++) add_pair(terms, factor_pair(sum + random_range(-3, 3)));
+      end
+
+      // the two largest terms cancel to a few bits, and a third lies 20 to 90 below
+      KIND_CANCEL: begin
+        sum = random_range(120, 390);
+        pair = factor_pair(sum);
+        bits = random_range(1, 23);
+        other = pair;
+        other[22:0] = other[22:0] ^ (23'($urandom) & 23'((1 << bits) - 1));
+        other[63] = ~other[63];
+        add_pair(terms, pair);
+        add_pair(terms, other);
+        add_pair(terms, factor_pair(sum - random_range(20, 90)));
+        add_pair(terms, zero_pair());
+      end
+
+      // exact cancellation, leaving one term at the shift or an exact zero
+      KIND_EXACT: begin
+        sum = random_range(230, 360);
+        pair = factor_pair(sum);
+        other = pair;
+        other[31] = ~other[31];
+        add_pair(terms, pair);
+        add_pair(terms, other);
+        if (shift < 0 && $urandom % 4 == 0) begin
+          pair = factor_pair(sum - random_range(0, 40));
+          other = pair;
+          other[63] = ~other[63];
+          add_pair(terms, pair);
+          add_pair(terms, other);
+        end else begin
+          add_pair(terms, factor_pair(sum - (shift < 0 ? random_range(0, 92) : shift)));
+        end
+      end
+
+      // exact cancellation, leaving one bit at the shift below the top product
+      KIND_SINGLE: begin
+        sum = random_range(230, 360);
+        pair = factor_pair(sum);
+        other = pair;
+        other[31] = ~other[31];
+        add_pair(terms, pair);
+        add_pair(terms, other);
+        add_pair(terms, power_pair(sum - (shift < 0 ? random_range(0, 88) : shift), 1'($urandom)));
+      end
+
+      // exponent spreads of 40 to 92 bits, across the bottom of the window
+      KIND_SPREAD: begin
+        sum = random_range(100, 500);
+        add_pair(terms, factor_pair(sum));
+        for (int k = 1; k < 4; k++) add_pair(terms, factor_pair(sum - (shift < 0 ? random_range(40, 92) : shift)));
+      end
+
+      // a tie, and half the time a nudge 40 to 80 bits below
+      KIND_TIE: begin
+        tie_terms(terms, base, parity);
+        if (shift > 0) add_pair(terms, factor_pair(base - shift));
+        else if (shift < 0 && $urandom % 2) add_pair(terms, factor_pair(base - 40 - 10 * int'($urandom % 5)));
+      end
+
+      // a tie and one bit 25 to 88 bits below it, of the product's sign when
+      // the parity is given, so that the sum rounds up
+      KIND_STICKY: begin
+        tie_terms(terms, base, parity);
+        add_pair(terms, power_pair(base - (shift < 0 ? random_range(25, 88) : shift),
+                                   parity >= 0 ? terms.pairs[31] ^ terms.pairs[63] : 1'($urandom)));
+      end
+      KIND_OVERFLOW:
+        for (int k = 0; k < 4; k++) add_pair(terms, factor_pair(random_range(378, 383)));
+      KIND_UNDERFLOW:
+        for (int k = 0; k < 4; k++) add_pair(terms, factor_pair(random_range(124, 132)));
+      default:
+        for (int k = 0; k < 4; k++)
+          add_pair(terms, {$urandom % 2 ? special_pattern() : random_normal(100, 150),
+                           $urandom % 2 ? special_pattern() : random_normal(100, 150)});
+    endcase
+    return terms;
+  endfunction
+
+  // Source vectors that give the pairs as terms after the operation's
+  // swizzles and modifiers, which must be permutations. DPH takes a pair with
+  // a factor of 1.0 as its fourth term. A term keeps its sign unless the
+  // absolute values of both sources fix it.
+  function automatic operands_t place_terms(input logic [63:0] word, input terms_t terms);
+    /* verilator no_inline_task */
+    operation_t op;
+    operands_t result;
+    logic [31:0] x [4];
+    logic [31:0] y [4];
+    logic [63:0] pair;
+    logic [3:0] taken;
+    int slot [4];
+    int used;
+    int next;
+    int swap;
+    bit wanted;
+    bit a_sign;
+    bit b_sign;
+    op = word;
+    used = (op.opcode == OP_DP4) ? 4 : 3;
+    for (int k = 0; k < 4; k++) begin
+      x[k] = $urandom;
+      y[k] = $urandom;
+      slot[k] = k;
+    end
+
+    // shuffle the term positions
+    for (int k = used - 1; k > 0; k--) begin
+      swap = $urandom % (k + 1);
+      next = slot[k];
+      slot[k] = slot[swap];
+      slot[swap] = next;
+    end
+
+    // choose the DPH term
+    taken = '0;
+    if (op.opcode == OP_DPH) begin
+      y[3] = {1'($urandom), 31'd0};
+      for (int p = terms.count - 1; p >= 0; p--)
+        if (terms.pairs[64*p+32 +: 32] == PLUS_ONE) taken = 4'(1 << p);
+      if (taken == '0 && terms.count == 4) taken = 4'b1000;
+      for (int p = 0; p < 4; p++)
+        if (taken[p]) y[3] = terms.pairs[64*p +: 32];
+    end
+
+    // fill the positions, then pad with zero terms
+    next = 0;
+    for (int p = 0; p < terms.count && next < used; p++) begin
+      if (taken[p]) continue;
+      pair = terms.pairs[64*p +: 64];
+      if ($urandom % 2) pair = {pair[31:0], pair[63:32]};
+      x[slot[next]] = pair[31:0];
+      y[slot[next]] = pair[63:32];
+      next++;
+    end
+    for (; next < used; next++) begin
+      pair = zero_pair();
+      x[slot[next]] = pair[31:0];
+      y[slot[next]] = pair[63:32];
+    end
+
+    // move a term's sign to the source that the modifiers leave free
+    for (int k = 0; k < used; k++) begin
+      wanted = x[k][31] ^ y[k][31];
+      a_sign = op.a_absolute ? op.a_negate : x[k][31];
+      b_sign = op.b_absolute ? op.b_negate : y[k][31];
+      if ((a_sign ^ b_sign) != wanted) begin
+        if (!op.b_absolute) y[k][31] = ~y[k][31];
+        else x[k][31] = ~x[k][31];
+      end
+    end
+
+    // undo the modifiers and the swizzles
+    for (int k = 0; k < 4; k++) begin
+      result.a[32*op.a_swizzle[2*k +: 2] +: 32] = {op.a_absolute ? 1'($urandom) : x[k][31] ^ op.a_negate, x[k][30:0]};
+      result.b[32*op.b_swizzle[2*k +: 2] +: 32] = {op.b_absolute ? 1'($urandom) : y[k][31] ^ op.b_negate, y[k][30:0]};
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] random_permutation();
+    int order [4];
+    int swap;
+    int held;
+    for (int k = 0; k < 4; k++) order[k] = k;
+    for (int k = 3; k > 0; k--) begin
+      swap = $urandom % (k + 1);
+      held = order[k];
+      order[k] = order[swap];
+      order[swap] = held;
+    end
+    return {2'(order[3]), 2'(order[2]), 2'(order[1]), 2'(order[0])};
+  endfunction
+
+  // An arithmetic operation whose swizzles are permutations
+  function automatic logic [63:0] designed_template();
+    operation_t op;
+    int pick;
+    op = '0;
+    pick = $urandom % 4;
+    op.opcode = pick == 0 ? OP_DP3 : (pick == 1 ? OP_DPH : OP_DP4);
+    op.a_swizzle = $urandom % 2 ? IDENTITY : random_permutation();
+    op.b_swizzle = $urandom % 2 ? IDENTITY : random_permutation();
+    op.a_negate = $urandom % 4 == 0;
+    op.a_absolute = $urandom % 4 == 0;
+    op.b_negate = $urandom % 4 == 0;
+    op.b_absolute = $urandom % 4 == 0;
+    return op;
+  endfunction
+
+  // The sweeps keep every term's sign free, so b takes no absolute value
+  function automatic logic [63:0] sweep_template();
+    operation_t op;
+    op = designed_template();
+    op.b_absolute = 1'b0;
+    return op;
+  endfunction
+
+  // Register data for one operation, a kind drawn in each lane unless one is given
+  function automatic void designed_buses(input logic [63:0] word, output logic [1023:0] a_bus,
+                                         output logic [1023:0] b_bus, input int kind = -1,
+                                         input int shift = -1, input int parity = -1);
+    /* verilator no_inline_task */
+    operands_t operands;
+    kind_t drawn;
+    for (int lane = 0; lane < LANES; lane++) begin
+      drawn = kind_t'(kind < 0 ? int'($urandom % KINDS) : kind);
+      operands = place_terms(word, kind_terms(drawn, shift, parity));
+      a_bus[128*lane +: 128] = operands.a;
+      b_bus[128*lane +: 128] = operands.b;
+    end
+  endfunction
+
   function automatic string figure(input longint count, input longint first, input longint last);
     return $sformatf("%0.3f", real'(count) / real'(last - first + 1));
   endfunction

@@ -175,9 +175,15 @@
         special_percent = 6;
       end
     endcase
-    note($sformatf("random: %0d operations over r0 to r23 and u0 to u15", operations));
+    designed_percent = 30;
+    note($sformatf("random: %0d operations over r0 to r23 and u0 to u15, %0d%% of them on designed pairs", operations,
+                   designed_percent));
     load_registers(0, 23, 1, special_percent);
     load_uniforms(0, 15, special_percent);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_template[pair] = designed_template();
+      push_pair_load(pair, 0);
+    end
     drain("random set-up");
     counting_on();
     start_ahb_traffic();
@@ -426,6 +432,53 @@
     end
     drain("float uniform cases");
     note("float: uniform-source operations checked");
+
+    // operand kinds drawn in each lane
+    note("float: 320 operations with an operand kind drawn in each lane");
+    for (int i = 0; i < 320; i++) push_designed(designed_template());
+    drain("float lane kinds");
+    note($sformatf("float: %0d operations with lane kinds checked", designed_groups));
+
+    // sweeps in every lane
+    note("float: leading one of the sum swept over the window after exact cancellation");
+    for (int shift = 0; shift <= 92; shift++) push_designed(sweep_template(), KIND_EXACT, shift);
+    for (int shift = 0; shift <= 88; shift++) push_designed(sweep_template(), KIND_SINGLE, shift);
+    note("float: a tie with one sticky bit swept from 25 to 88 bits below it");
+    for (int shift = 25; shift <= 88; shift++) push_designed(sweep_template(), KIND_STICKY, shift, 0);
+    note("float: ties with even and odd q, then with a nudge swept from 25 to 92 bits below");
+    for (int i = 0; i < 32; i++) push_designed(sweep_template(), KIND_TIE, 0, i % 2);
+    for (int shift = 25; shift <= 92; shift++) push_designed(sweep_template(), KIND_TIE, shift, shift % 2);
+    note("float: exponent spreads swept from 40 to 92 bits");
+    for (int shift = 40; shift <= 92; shift++) push_designed(sweep_template(), KIND_SPREAD, shift);
+    drain("float sweeps");
+    note($sformatf("float: %0d designed operations checked", designed_groups));
+  endtask
+
+  // Loads a fresh pair of registers for one operation, so that each lane sees
+  // its own operands, then exports the result. The loads wait for the
+  // operations before them, and the operation for the loads.
+  int designed_groups = 0;
+
+  task automatic push_designed(input logic [63:0] template, input int kind = -1, input int shift = -1,
+                               input int parity = -1);
+    operation_t op;
+    logic [1023:0] a_bus;
+    logic [1023:0] b_bus;
+    longint ops_before;
+    op = template;
+    op.a_reg = 7'(8 * (designed_groups % 12));
+    op.b_uniform = 1'b0;
+    op.b_index = 8'(op.a_reg + (designed_groups % 2 == 0 ? 1 : 2));
+    op.dst = 7'(97 + 2 * (designed_groups % 8));
+    op.dst_comp = 2'(designed_groups % 4);
+    designed_buses(op, a_bus, b_bus, kind, shift, parity);
+    ops_before = ops_accepted + op_queue.size();
+    push_load(1'b0, op.a_reg, 4'hF, a_bus, 0, 1'b0, ops_before);
+    push_load(1'b0, op.b_index, 4'hF, b_bus, 0, 1'b0, ops_before);
+    while (load_queue.size() > 0) @(core_cycle_done);
+    push_op(op);
+    push_op(export_op(op.dst, designed_groups));
+    designed_groups++;
   endtask
 
   // ---------------------------------------------------------------------
