@@ -53,3 +53,14 @@ routing overflow. A dash means the stage did not produce the figure.
      - 0
      - 2,268
      - Lane tile clock tree, routing and sign-off
+   * - top placement and global route
+     - 938bc90
+     - top
+     - global route
+     - -32.0
+     - -48.7
+     - \-
+     - 370
+     - \-
+     - 4,634 (top logic)
+     - Top placement and global route
