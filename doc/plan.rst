@@ -627,7 +627,10 @@ at every edge where ``ahb_hready`` is high. An address phase taken in the
 first cycles after the release, while the slave's synchronized reset is still
 asserted, is held, and its data phase gets wait states until the slave leaves
 reset. The slave then completes it as usual, so an access in the first cycle
-after the release is carried out.
+after the release is carried out. The synchronizer releases the slave at the
+second ``fab_clk`` edge after the port rises, and the slave decides in the
+next cycle, so a fabric register access whose address phase ends at the
+first edge after the release gets exactly two wait states.
 
 AHB-Lite registers
 ------------------

@@ -941,6 +941,18 @@
     ahb_wait(last, result);
     ahb_results.delete();
     expect_read(ADDR_MODE, 1, "MODE written in the first cycle after the fabric reset");
+
+    // read ID in the first cycle after a second fabric reset: exactly two wait states
+    fabric_reset_assert();
+    delay_ps(FABRIC_RESET_CYCLES * FABRIC_PERIOD_PS);
+    last = ahb_post(1'b0, ADDR_ID, '0);
+    fabric_reset_release();
+    if (!address_valid) fail("no ID read in the first cycle after the fabric reset");
+    ahb_wait(last, result);
+    ahb_results.delete();
+    if (result.cycles != 3)
+      fail($sformatf("ID read in the first cycle after a fabric reset took %0d data-phase cycles, expected 3",
+                     result.cycles));
     wait_core_traffic();
     drain("traffic across the fabric reset");
     if (exports_received - count < 10) fail("too few exports across the fabric reset");

@@ -53,10 +53,9 @@ corrected in the specification. No logic was added to reach a count.
   routing, GDS or sign-off yet.
 - Flat timing across both levels, and the skew and insertion-delay script,
   need the routed top.
-- A top-bench mutant (the fabric reset synchronizer's first stage losing its
-  reset) survives, because the specification gives no exact count of wait
-  states for an access right after a fabric reset. Another (an SRAM read
-  enable held on) changes no output.
+- One top-bench mutant in the control draw survives: an SRAM read enable
+  held on, which changes no output (every read is captured one edge later,
+  so an extra read on an idle edge is never used).
 - The RTL's assertions can fire before the first reset when a simulation
   starts from random register values, and the float run of the top bench
   gives unknown exports in a four-state simulation of the RTL. Neither is
