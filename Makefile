@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/equiv_lane.mk
 include tests/netlist.mk
 include flow/valu.mk
+include tests/targets/targets.mk
 
 # Design
 VERILOG_FILES    = $(sort $(wildcard rtl/valu_lane*.sv)) rtl/valu_clock_gate.sv

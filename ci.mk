@@ -32,7 +32,9 @@ ci-valu:
 	$(MAKE) --no-print-directory valu-place
 
 # Scan shift through the routed tile, and reset from unknown values on the
-# routed tile and the synthesized top, each against a broken copy as well
+# routed tile and the synthesized top, and the own target scripts, each
+# against a broken copy as well
 ci-checks:
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xprop-sim
+	$(MAKE) --no-print-directory targets-check

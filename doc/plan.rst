@@ -679,8 +679,9 @@ its paths to the scan flops and clock gates are timed.
 The top's tree is balanced at the registers of both levels. Each tile's own
 insertion delay, from its timing model, is counted at its clock pin, so the
 tile clock pins are reached earlier than the top's registers by that delay.
-Skew is at most 100 ps across the registers of both levels, and the insertion
-delay from ``core_clk`` to the registers is 595 ps.
+Skew is at most 100 ps across the registers of both levels, and the mean
+insertion delay from ``core_clk`` to the registers is 595 ps, within 50 ps
+(half the skew limit) at SS.
 
 The SRAM views are typical only. The constraints scale their arcs at each
 corner by the kit's own ratio for standard cells, 1.45 at SS and 0.75 at FF,
