@@ -15,8 +15,8 @@ TARGETS_VALU_LATEST_DEF = $(or $(firstword $(wildcard $(foreach stage,$(TARGETS_
 # Final netlists and parasitics of both levels, for flat timing
 FLAT_VALU_NETLIST ?= $(VALU_RESULTS)/8_final.v
 FLAT_VALU_SPEF    ?= $(VALU_RESULTS)/8_final.spef
-FLAT_LANE_NETLIST ?= $(VALU_VIEWS)/valu_lane.v
-FLAT_LANE_SPEF    ?= $(VALU_VIEWS)/valu_lane.spef
+FLAT_LANE_NETLIST ?= $(TARGETS_LANE)/views/valu_lane.v
+FLAT_LANE_SPEF    ?= $(TARGETS_LANE)/views/valu_lane.spef
 
 TARGETS_ENV = env NUM_CORES=$(TARGETS_THREADS) PNR_CMD='$(PNR_CMD)' TARGETS_WORK=$(TARGETS_WORK) \
   TARGET_LEFS='$(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(LANE_LEF)' \
