@@ -39,10 +39,12 @@ set_timing_derate -late 1.05 -net_delay
 # SS-to-TT ratio for standard cells at the slow corner, and the early arcs by
 # the FF-to-TT ratio at the fast corner. The other side keeps the typical
 # figure, which is pessimistic there. Every side gets 10% rather than 5%,
-# because the view was never characterized at the corner timed.
+# because the view was never characterized at the corner timed. The layout
+# repairs setup at SS and hold at FF in one session, so its role takes both
+# scales at once.
 set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
-set sram_late [dict get {slow 1.45 typical 1.0 fast 1.0} $corner_role]
-set sram_early [dict get {slow 1.0 typical 1.0 fast 0.75} $corner_role]
+set sram_late [dict get {slow 1.45 typical 1.0 fast 1.0 layout 1.45} $corner_role]
+set sram_early [dict get {slow 1.0 typical 1.0 fast 0.75 layout 0.75} $corner_role]
 set_timing_derate -late [expr {$sram_late * 1.10}] -cell_delay $sram_cells
 set_timing_derate -early [expr {$sram_early * 0.90}] -cell_delay $sram_cells
 set_timing_derate -late $sram_late -cell_check $sram_cells

@@ -2,7 +2,7 @@
 
 include tools/valu_tools.mk
 
-VALU_THREADS ?= 4
+VALU_THREADS ?= 8
 
 # Design
 VALU_VERILOG   = $(filter-out rtl/valu_lane%,$(sort $(wildcard rtl/*.sv)))
@@ -10,14 +10,14 @@ VALU_SDC       = constraints/valu_func.sdc
 VALU_FLOW_SDC  = constraints/valu_flow.sdc
 VALU_SDC_FILES = constraints/valu_func.sdc constraints/valu_shift.sdc constraints/valu_flow.sdc
 
-# Lane tile views, written from the tile's placed database
-LANE_DB         ?= build/valu_lane/4_place.odb
-LANE_SDC_FILES   = constraints/valu_lane_flow.sdc constraints/valu_lane_func.sdc constraints/valu_lane_ports.sdc
-VALU_VIEWS       = build/valu/lane_views
-LANE_LEF         = $(VALU_VIEWS)/valu_lane.lef
-LANE_LIB_SS      = $(VALU_VIEWS)/valu_lane_SS.lib
-LANE_LIB_TT      = $(VALU_VIEWS)/valu_lane_TT.lib
-LANE_LIB_FF      = $(VALU_VIEWS)/valu_lane_FF.lib
+# Lane tile views, from the routed and signed-off tile
+VALU_VIEWS  = build/valu_lane/views
+LANE_LEF    = $(VALU_VIEWS)/valu_lane.lef
+LANE_LIB_SS = $(VALU_VIEWS)/valu_lane_SS.lib
+LANE_LIB_TT = $(VALU_VIEWS)/valu_lane_TT.lib
+LANE_LIB_FF = $(VALU_VIEWS)/valu_lane_FF.lib
+LANE_GDS    = $(VALU_VIEWS)/valu_lane.gds
+LANE_CLOCK  = $(VALU_VIEWS)/clock_insertion.rpt
 
 # Kit views of the SRAMs
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -36,16 +36,28 @@ VALU_SYNTH_DONT_USE = $(VALU_DONT_USE) SDF*
 # Floorplan, grid and placement
 VALU_PLACE_DENSITY ?= 0.55
 
+# Clock tree, repair and routing
+# Global routing leaves up to about 20 tracks of overflow at the SRAM pin edges and channel mouths, mostly around the east pair, which the detailed router then clears with no violation left. Any more stops the global route stage.
+VALU_HOLD_MARGIN     ?= 10
+VALU_OVERFLOW_TRACKS ?= 30
+VALU_FILL_CELLS  = $(FILL_CELLS)
+
 # Outputs
 VALU_RESULTS = build/valu
 VALU_REPORTS = $(VALU_RESULTS)/reports
 VALU_LOGS    = $(VALU_RESULTS)/logs
 
-VALU_ENV = env NUM_CORES=$(VALU_THREADS) CORNER_ROLE=slow LANE_DB=$(LANE_DB) \
-  VALU_RESULTS=$(VALU_RESULTS) VALU_REPORTS=$(VALU_REPORTS) VALU_VIEWS=$(VALU_VIEWS) \
+VALU_ENV = env NUM_CORES=$(VALU_THREADS) CORNER_ROLE=slow \
+  VALU_RESULTS=$(VALU_RESULTS) VALU_REPORTS=$(VALU_REPORTS) VALU_VIEWS=$(VALU_VIEWS) LANE_CLOCK=$(LANE_CLOCK) \
   VALU_VERILOG='$(VALU_VERILOG)' VALU_SDC=$(VALU_SDC) VALU_FLOW_SDC=$(VALU_FLOW_SDC) VALU_DONT_USE='$(VALU_DONT_USE)' \
   VALU_MACRO_LEF='$(SRAM_LEF) $(LANE_LEF)' VALU_MACRO_LIB='$(SRAM_LIB) $(LANE_LIB_SS)' \
-  VALU_PLACE_DENSITY=$(VALU_PLACE_DENSITY)
+  VALU_SLOW_LIBS='$(VALU_LIBS_SS) $(SRAM_LIB) $(LANE_LIB_SS)' VALU_FAST_LIBS='$(VALU_LIBS_FF) $(SRAM_LIB) $(LANE_LIB_FF)' \
+  VALU_PLACE_DENSITY=$(VALU_PLACE_DENSITY) VALU_HOLD_MARGIN=$(VALU_HOLD_MARGIN) VALU_OVERFLOW_TRACKS=$(VALU_OVERFLOW_TRACKS) VALU_FILL_CELLS='$(VALU_FILL_CELLS)' \
+  VALU_LAYOUT_SETTINGS=$(VALU_LAYOUT_SETTINGS)
+
+# Both corners from the clock tree on
+# The SDC then scales the SRAM arcs for setup at SS and for hold at FF in one session.
+VALU_CORNERS_ENV = $(VALU_ENV) CORNER_ROLE=layout VALU_CORNERS='slow fast'
 
 # Run a stage only when its inputs or settings have changed
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
@@ -58,54 +70,79 @@ define valu_stage
 	  rm -f $(VALU_RESULTS)/$(1).stamp; \
 	  echo "valu $(1): running, log in $(VALU_LOGS)/$(1).log"; \
 	  start=$$(date +%s); \
-	  if $(5) > $(VALU_LOGS)/$(1).log 2>&1; then \
+	  if $(5) > $(VALU_LOGS)/$(1).log 2>&1 && [ -s $(4) ]; then \
 	    echo "$$sum" > $(VALU_RESULTS)/$(1).stamp; \
 	    echo "valu $(1): done in $$(( $$(date +%s) - start )) s"; \
 	  else \
-	    tail -n 25 $(VALU_LOGS)/$(1).log; echo "valu $(1): failed"; exit 1; \
+	    tail -n 25 $(VALU_LOGS)/$(1).log; echo "valu $(1): failed, or wrote no $(4)"; exit 1; \
 	  fi; \
 	fi
 endef
 
-VALU_TARGETS = valu-views valu-synth valu-floorplan valu-pdn valu-place valu-route-estimate valu-image
-.PHONY: $(VALU_TARGETS) valu-clean
+VALU_TARGETS = valu-views valu-synth valu-floorplan valu-pdn valu-place valu-route-estimate valu-image \
+  valu-cts valu-groute valu-route valu-final valu-image-route
+.PHONY: $(VALU_TARGETS) valu-clean valu-run
 $(VALU_TARGETS): NUM_CORES = $(VALU_THREADS)
 
+# Files that every layout stage reads
+VALU_LAYOUT_FILES = $(VALU_SDC_FILES) $(LANE_LIB_SS) flow/valu/load.tcl flow/valu/routing_layers.tcl $(VALU_LAYOUT_SETTINGS)
+VALU_CORNER_FILES = $(VALU_LAYOUT_FILES) $(LANE_LIB_FF) $(LANE_CLOCK) flow/valu/report.tcl
+
 # Tile views
-# The timing models come from the tile's own constraints without their driving cells, which would otherwise be counted into every arc, one corner to a session.
+# They come from the routed tile, written by make lane-views. Building them from here would run the tile's stages with the top's thread count, which the tile's stamps count as a change.
 valu-views:
-	@test -f $(LANE_DB) || { echo "valu views: no tile database $(LANE_DB)"; exit 1; }
-	@mkdir -p $(VALU_VIEWS)/sdc
-	@for sdc in $(LANE_SDC_FILES); do grep -v set_driving_cell $$sdc > $(VALU_VIEWS)/sdc/$$(basename $$sdc); done
-	$(call valu_stage,0_views_SS,$(LANE_DB) $(LANE_SDC_FILES) flow/valu/lane_views.tcl,$(VALU_LIBS_SS),$(LANE_LIB_SS),$(VALU_ENV) VIEW_CORNER=SS VIEW_LIBS='$(VALU_LIBS_SS)' $(PNR_CMD) flow/valu/lane_views.tcl)
-	$(call valu_stage,0_views_TT,$(LANE_DB) $(LANE_SDC_FILES) flow/valu/lane_views.tcl,$(VALU_LIBS_TT),$(LANE_LIB_TT),$(VALU_ENV) VIEW_CORNER=TT VIEW_LIBS='$(VALU_LIBS_TT)' $(PNR_CMD) flow/valu/lane_views.tcl)
-	$(call valu_stage,0_views_FF,$(LANE_DB) $(LANE_SDC_FILES) flow/valu/lane_views.tcl,$(VALU_LIBS_FF),$(LANE_LIB_FF),$(VALU_ENV) VIEW_CORNER=FF VIEW_LIBS='$(VALU_LIBS_FF)' $(PNR_CMD) flow/valu/lane_views.tcl)
+	@for view in $(LANE_LEF) $(LANE_LIB_SS) $(LANE_LIB_TT) $(LANE_LIB_FF) $(LANE_GDS) $(LANE_CLOCK); do \
+	  test -s $$view || { echo "valu views: no $$view, run make lane-views first"; exit 1; }; \
+	done
+	@echo "valu views: routed tile views in $(VALU_VIEWS)"
 
 valu-synth: valu-views
 	$(call valu_stage,1_synth,$(VALU_VERILOG) $(VALU_SDC_FILES) $(LANE_LIB_SS) tools/synth_valu.tcl,$(LIB_FILES) $(SRAM_LIB) $(VALU_SYNTH_DONT_USE),$(VALU_RESULTS)/1_synth.v,$(VALU_ENV) VALU_DONT_USE='$(VALU_SYNTH_DONT_USE)' $(SYNTH_VALU_CMD))
 
 valu-floorplan: valu-synth
-	$(call valu_stage,2_floorplan,$(VALU_RESULTS)/1_synth.v $(VALU_SDC_FILES) $(LANE_LEF) flow/valu/load.tcl flow/valu/floorplan.tcl flow/valu/scan_swap.tcl,$(LIB_FILES) $(SRAM_LEF),$(VALU_RESULTS)/2_floorplan.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/floorplan.tcl)
+	$(call valu_stage,2_floorplan,$(VALU_RESULTS)/1_synth.v $(VALU_LAYOUT_FILES) $(LANE_LEF) flow/valu/floorplan.tcl flow/valu/scan_swap.tcl,$(LIB_FILES) $(SRAM_LEF),$(VALU_RESULTS)/2_floorplan.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/floorplan.tcl)
 
 valu-pdn: valu-floorplan
 	$(call valu_stage,3_pdn,$(VALU_RESULTS)/2_floorplan.odb flow/valu/load.tcl flow/valu/pdn.tcl flow/valu/check_m7.tcl,,$(VALU_RESULTS)/3_pdn.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/pdn.tcl)
 
 valu-place: valu-pdn
-	$(call valu_stage,4_place,$(VALU_RESULTS)/3_pdn.odb $(VALU_SDC_FILES) $(LANE_LIB_SS) flow/valu/load.tcl flow/valu/place.tcl flow/valu/report.tcl,$(LIB_FILES) $(VALU_DONT_USE) $(VALU_PLACE_DENSITY),$(VALU_RESULTS)/4_place.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/place.tcl)
+	$(call valu_stage,4_place,$(VALU_RESULTS)/3_pdn.odb $(VALU_LAYOUT_FILES) flow/valu/place.tcl flow/valu/scan_stitch.tcl flow/valu/report.tcl,$(LIB_FILES) $(VALU_DONT_USE) $(VALU_PLACE_DENSITY),$(VALU_RESULTS)/4_place.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/place.tcl)
 
 # Global route of the placed top, for its congestion over the spine
 valu-route-estimate: valu-place
-	$(call valu_stage,5_groute,$(VALU_RESULTS)/4_place.odb flow/valu/load.tcl flow/valu/groute.tcl flow/valu/check_m7.tcl flow/valu/report.tcl,,$(VALU_RESULTS)/5_groute.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/groute.tcl)
-	@sed -n '/Final congestion report/,/^Total/p' $(VALU_LOGS)/5_groute.log > $(VALU_REPORTS)/5_groute_layers.rpt
-	@cat $(VALU_REPORTS)/5_groute_layers.rpt $(VALU_REPORTS)/5_groute_spine.rpt
+	$(call valu_stage,4_route_estimate,$(VALU_RESULTS)/4_place.odb $(VALU_LAYOUT_FILES) flow/valu/route_estimate.tcl flow/valu/congestion.tcl flow/valu/check_m7.tcl flow/valu/report.tcl,,$(VALU_RESULTS)/4_route_estimate.guide,$(VALU_ENV) $(PNR_CMD) flow/valu/route_estimate.tcl)
+	@sed -n '/Final congestion report/,/^Total/p' $(VALU_LOGS)/4_route_estimate.log > $(VALU_REPORTS)/4_route_estimate_layers.rpt
+	@cat $(VALU_REPORTS)/4_route_estimate_layers.rpt $(VALU_REPORTS)/4_route_estimate_spine.rpt
 
 # The place-and-route tool draws no pictures, so OpenROAD's viewer reads the DEF. The viewer stays open after an error in its script, so a time limit ends it.
 valu-image: valu-route-estimate
-	$(call valu_stage,5_images,$(VALU_RESULTS)/4_place.def flow/valu/image.tcl,,$(VALU_REPORTS)/4_place.png,$(VALU_ENV) TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads $(VALU_THREADS) -no_splash -gui flow/valu/image.tcl)
+	$(call valu_stage,4_images,$(VALU_RESULTS)/4_place.def flow/valu/image.tcl,,$(VALU_REPORTS)/4_place.png,$(VALU_ENV) IMAGE_STAGE=4_place CONGESTION_STAGE=4_route_estimate TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads $(VALU_THREADS) -no_splash -gui flow/valu/image.tcl)
+
+# Clock tree, with setup repaired at SS and hold at FF
+valu-cts: valu-place
+	$(call valu_stage,5_cts,$(VALU_RESULTS)/4_place.odb $(VALU_CORNER_FILES) flow/valu/cts.tcl flow/valu/clock_report.tcl,$(VALU_LIBS_FF) $(VALU_DONT_USE) $(VALU_HOLD_MARGIN),$(VALU_RESULTS)/5_cts.odb,$(VALU_CORNERS_ENV) $(PNR_CMD) flow/valu/cts.tcl)
+
+# Global route, repair on its wires, antenna check
+valu-groute: valu-cts
+	$(call valu_stage,6_groute,$(VALU_RESULTS)/5_cts.odb $(VALU_CORNER_FILES) flow/valu/groute.tcl flow/valu/congestion.tcl flow/valu/check_m7.tcl,$(VALU_DONT_USE) $(VALU_HOLD_MARGIN) $(VALU_OVERFLOW_TRACKS),$(VALU_RESULTS)/6_groute.odb,$(VALU_CORNERS_ENV) $(PNR_CMD) flow/valu/groute.tcl)
+	@sed -n '/Final congestion report/,/^Total/p' $(VALU_LOGS)/6_groute.log > $(VALU_REPORTS)/6_groute_layers.rpt
+	@cat $(VALU_REPORTS)/6_groute_layers.rpt $(VALU_REPORTS)/6_groute_spine.rpt
+
+# Fill and detailed route
+valu-route: valu-groute
+	$(call valu_stage,7_route,$(VALU_RESULTS)/6_groute.odb $(VALU_CORNER_FILES) flow/valu/route.tcl,$(VALU_FILL_CELLS),$(VALU_RESULTS)/7_route.odb,$(VALU_CORNERS_ENV) $(PNR_CMD) flow/valu/route.tcl)
+
+# Final checks, database, netlist and extraction, then the GDS with the tile's and the SRAMs' own
+valu-final: valu-route
+	$(call valu_stage,8_final,$(VALU_RESULTS)/7_route.odb $(VALU_CORNER_FILES) flow/valu/final.tcl flow/valu/clock_report.tcl flow/valu/check_m7.tcl,$(RCX_RULES),$(VALU_RESULTS)/8_final.def,$(VALU_CORNERS_ENV) $(PNR_CMD) flow/valu/final.tcl)
+	$(call valu_stage,8_final_gds,$(VALU_RESULTS)/8_final.def $(LANE_GDS) $(LANE_LEF) flow/valu/gds_merge.py,$(SC_GDS) $(SC_LEF) $(SRAM_LEF) $(KLAYOUT_TECH_FILE),$(VALU_RESULTS)/8_final.gds,env VALU_RESULTS=$(VALU_RESULTS) SRAM_LEF='$(SRAM_LEF)' LANE_LEF=$(LANE_LEF) LANE_GDS=$(LANE_GDS) klayout -zz -r flow/valu/gds_merge.py)
+
+valu-image-route: valu-final
+	$(call valu_stage,8_images,$(VALU_RESULTS)/8_final.def flow/valu/image.tcl,,$(VALU_REPORTS)/8_final.png,$(VALU_ENV) IMAGE_STAGE=8_final CONGESTION_STAGE=6_groute TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads $(VALU_THREADS) -no_splash -gui flow/valu/image.tcl)
 
 valu-clean:
 	rm -rf $(VALU_RESULTS)
 
 # Run a scratch script in a top layout session, as: make valu-run SCRIPT=file.tcl
 valu-run:
-	$(VALU_ENV) $(PNR_CMD) $(SCRIPT)
+	$(VALU_CORNERS_ENV) $(PNR_CMD) $(SCRIPT)

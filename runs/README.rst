@@ -64,3 +64,36 @@ routing overflow. A dash means the stage did not produce the figure.
      - \-
      - 4,634 (top logic)
      - Top placement and global route
+   * - top on the routed tile's views, chains stitched, crosstalk cures off
+     - \-
+     - top
+     - placement, global route estimate
+     - -43.1
+     - -53.5
+     - \-
+     - 628
+     - \-
+     - \-
+     - Top placement and global route
+   * - top, rows off the pin edges, channel mouths thinned
+     - \-
+     - top
+     - GDS
+     - +22.4
+     - 0
+     - +7.3
+     - 21
+     - 0
+     - 3,779 (top logic)
+     - Top placement and global route
+   * - top, SRAM clocks on ungated leaves, root lengthened, whole sign-off (FAIL on static drop)
+     - \-
+     - top
+     - GDS, sign-off
+     - +9.2 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 4
+     - 0
+     - 3,708 (top logic)
+     - Top clock tree and routing

@@ -3,6 +3,9 @@
 include = "signoff/valu.limits.toml"
 design = "designs/valu.json"
 
+# The top reads eight tiles flat in its layout checks, so every tool gets three times its usual time.
+patience = 3
+
 # Modes
 
 [[mode]]
@@ -17,8 +20,8 @@ sdc = ["constraints/valu_shift.sdc"]
 
 [files]
 synth = "build/valu/1_synth.v"
-def = "build/valu/6_final.def"
-gds = "build/valu/6_final.gds"
+def = "build/valu/8_final.def"
+gds = "build/valu/8_final.gds"
 
 # Port budgets in shift mode and of the ports that the specification leaves out
 # The functional ports keep their functional budgets in shift mode. Scan ports take a fifth of the core_clk period of each mode.
@@ -98,13 +101,34 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "*_rst_n"
 driver = "BUFx4_ASAP7_75t_R"
 
+# Supply sources
+# The GPU's grid feeds the block's M9 straps at points on a 50 um grid. The
+# straps of each net stand 25 um apart, so every other one is fed, at 50 um
+# steps along it.
+
+[power]
+sources.VDD = [
+  ["M9", 10.36, 15.56], ["M9", 60.36, 15.56], ["M9", 110.36, 15.56], ["M9", 160.36, 15.56], ["M9", 210.36, 15.56], ["M9", 260.36, 15.56], ["M9", 310.36, 15.56], ["M9", 360.36, 15.56],
+  ["M9", 10.36, 65.56], ["M9", 60.36, 65.56], ["M9", 110.36, 65.56], ["M9", 160.36, 65.56], ["M9", 210.36, 65.56], ["M9", 260.36, 65.56], ["M9", 310.36, 65.56], ["M9", 360.36, 65.56],
+  ["M9", 10.36, 115.56], ["M9", 60.36, 115.56], ["M9", 110.36, 115.56], ["M9", 160.36, 115.56], ["M9", 210.36, 115.56], ["M9", 260.36, 115.56], ["M9", 310.36, 115.56], ["M9", 360.36, 115.56],
+  ["M9", 10.36, 165.56], ["M9", 60.36, 165.56], ["M9", 110.36, 165.56], ["M9", 160.36, 165.56], ["M9", 210.36, 165.56], ["M9", 260.36, 165.56], ["M9", 310.36, 165.56], ["M9", 360.36, 165.56],
+  ["M9", 10.36, 215.56], ["M9", 60.36, 215.56], ["M9", 110.36, 215.56], ["M9", 160.36, 215.56], ["M9", 210.36, 215.56], ["M9", 260.36, 215.56], ["M9", 310.36, 215.56], ["M9", 360.36, 215.56],
+]
+sources.VSS = [
+  ["M9", 7.16, 15.56], ["M9", 57.16, 15.56], ["M9", 107.16, 15.56], ["M9", 157.16, 15.56], ["M9", 207.16, 15.56], ["M9", 257.16, 15.56], ["M9", 307.16, 15.56], ["M9", 357.16, 15.56],
+  ["M9", 7.16, 65.56], ["M9", 57.16, 65.56], ["M9", 107.16, 65.56], ["M9", 157.16, 65.56], ["M9", 207.16, 65.56], ["M9", 257.16, 65.56], ["M9", 307.16, 65.56], ["M9", 357.16, 65.56],
+  ["M9", 7.16, 115.56], ["M9", 57.16, 115.56], ["M9", 107.16, 115.56], ["M9", 157.16, 115.56], ["M9", 207.16, 115.56], ["M9", 257.16, 115.56], ["M9", 307.16, 115.56], ["M9", 357.16, 115.56],
+  ["M9", 7.16, 165.56], ["M9", 57.16, 165.56], ["M9", 107.16, 165.56], ["M9", 157.16, 165.56], ["M9", 207.16, 165.56], ["M9", 257.16, 165.56], ["M9", 307.16, 165.56], ["M9", 357.16, 165.56],
+  ["M9", 7.16, 215.56], ["M9", 57.16, 215.56], ["M9", 107.16, 215.56], ["M9", 157.16, 215.56], ["M9", 207.16, 215.56], ["M9", 257.16, 215.56], ["M9", 307.16, 215.56], ["M9", 357.16, 215.56],
+]
+
 # Macros
 
 [[macro]]
 name = "valu_lane"
-lef = "build/valu/lane_views/valu_lane.lef"
-gds = "build/valu_lane/6_final.gds"
-lib = { slow = "build/valu/lane_views/valu_lane_SS.lib", typical = "build/valu/lane_views/valu_lane_TT.lib", fast = "build/valu/lane_views/valu_lane_FF.lib" }
+lef = "build/valu_lane/views/valu_lane.lef"
+gds = "build/valu_lane/views/valu_lane.gds"
+lib = { slow = "build/valu_lane/views/valu_lane_SS.lib", typical = "build/valu_lane/views/valu_lane_TT.lib", fast = "build/valu_lane/views/valu_lane_FF.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -121,6 +145,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops and all chains are stitched in the layout"
+
+# Inputs left unread
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[8]", "op_data[9]", "op_data[10]", "op_data[11]", "op_data[12]", "op_data[13]", "op_data[14]", "op_data[15]", "op_data[16]"]
+reason = "Bits 16 to 8 of an operation are reserved and ignored, as the specification's operation format states."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "The slave treats SEQ and NONSEQ alike, so only ahb_htrans[1] tells an active transfer from IDLE or BUSY."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "Every writable register bit is bit 0 (COUNT_EN and the counter clear), so ahb_hwdata[31:1] are ignored, as the interface guide's register table states."
 
 # Clock-domain crossings
 

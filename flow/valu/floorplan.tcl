@@ -99,9 +99,12 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 puts "Floorplan: tile [um $tile_width] x [um $tile_height] um, channel [um $channel] um, spine [um [expr {$spine_top - $spine_bottom}]] um"
 puts "Floorplan: die [um $die_width] x [um $die_height] um, aspect [format %.2f [expr {double($die_width) / $die_height}]]"
 
+# Keep the rows 2.16 um off the west and east edges
+# The ports stand two tracks apart on those edges, over a thousand on each. With rows and straps up to the edge, the router met the rails' vias, the M6 straps and the port cells under the pins and left over 400 violations there.
+set pin_margin [up 2.16 0.054]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 [um $die_width] [um $die_height]] \
-  -core_area [list 0 0 [um $die_width] [um $die_height]]
+  -core_area [list [um $pin_margin] 0 [um [expr {$die_width - $pin_margin}]] [um $die_height]]
 source $::env(MAKE_TRACKS)
 
 # Keep every third M7 track free

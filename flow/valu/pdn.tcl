@@ -43,6 +43,26 @@ add_pdn_connect -grid lane -layers {M5 M6}
 
 pdngen
 
+# Lengthen the M7 straps past their end vias
+# The grid ends each M7 strap at the far edge of its last M8 strap, 4 nm past the via's cut, and the kit asks for 11 nm of enclosure at the end. Each strap grows 16 nm at both ends.
+set block [ord::get_db_block]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set die_top [[$block getDieArea] yMax]
+set lengthened 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+      set shape [$box getWireShapeType]
+      set corners [list [$box xMin] [expr {max(0, [$box yMin] - 16)}] [$box xMax] [expr {min($die_top, [$box yMax] + 16)}]]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $m7 {*}$corners $shape
+      incr lengthened
+    }
+  }
+}
+puts "Grid: $lengthened M7 straps lengthened at both ends"
+
 # Resistance of the upper layers
 # The kit's layer values stop at M7, and a drop analysis needs M8 and M9 too.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1

@@ -4,10 +4,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} { error "no scan_en net" }
-set tie_master [$db findMaster $::env(TIELO_CELL)]
 
 # Replace each flop by the scan flop of the same drive and Vt
-# The reset synchronizers keep their flops with an asynchronous reset, which have no scan twin. The scan input is tied low by a cell of its own until the chains are stitched.
+# The reset synchronizers keep their flops with an asynchronous reset, which have no scan twin. The scan input stays open until the chains are stitched after global placement.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -33,11 +32,6 @@ foreach inst [$block getInsts] {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SE] connect $scan_enable
-
-  set tie_net [odb::dbNet_create $block ${inst_name}_si]
-  set tie [odb::dbInst_create $block $tie_master ${inst_name}_si_tie]
-  [$tie findITerm L] connect $tie_net
-  [$scan_inst findITerm SI] connect $tie_net
   incr swapped
 }
 
