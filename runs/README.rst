@@ -65,7 +65,7 @@ routing overflow. A dash means the stage did not produce the figure.
      - 4,634 (top logic)
      - Top placement and global route
    * - top on the routed tile's views, chains stitched, crosstalk cures off
-     - \-
+     - 5924cb1
      - top
      - placement, global route estimate
      - -43.1
@@ -76,7 +76,7 @@ routing overflow. A dash means the stage did not produce the figure.
      - \-
      - Top placement and global route
    * - top, rows off the pin edges, channel mouths thinned
-     - \-
+     - 5924cb1
      - top
      - GDS
      - +22.4
@@ -87,7 +87,7 @@ routing overflow. A dash means the stage did not produce the figure.
      - 3,779 (top logic)
      - Top placement and global route
    * - top, SRAM clocks on ungated leaves, root lengthened, whole sign-off (FAIL on static drop)
-     - \-
+     - 5924cb1
      - top
      - GDS, sign-off
      - +9.2 (sign-off)
