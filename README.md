@@ -10,9 +10,9 @@ and the issue, load, export and AHB-Lite logic.
 
 ![Placed top: tile rows above and below, SRAMs in the spine](runs/valu_place.png)
 
-The design is **not signed off**. The tile gives SIGNOFF PASS; the top is
-placed and globally routed, with global routing still overflowing in the
-spine.
+The design is **not signed off**. The tile gives SIGNOFF PASS. The top is
+routed to GDS, and its whole sign-off passes every check but static IR drop,
+which is three times over its share and stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -22,23 +22,26 @@ the row says otherwise. Each names the commit and the run record in `runs/`.
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | f17027c, Lane tile clock tree, routing and sign-off |
-| Sign-off, top | SIGNOFF PASS | not run: the top is not routed | 938bc90, Top placement and global route |
-| Core clock setup, tile | 0.9375 ns met | +29.0 ps (sign-off) | f17027c, as above |
-| Hold, tile, FF | met | +8.8 ps (sign-off) | f17027c, as above |
-| Core clock setup, top | 0.9375 ns met | -10.8 ps placed, -32.0 ps at global route | 938bc90, Top placement and global route |
-| Fabric clock, top | 3.75 ns met | not measured apart yet | 938bc90, as above |
-| Uncertainty, port budgets, modes | specification values, `func` and `shift` | early sign-off of both levels passes sdc, constrained, exceptions | 938bc90, CI |
-| Global-route overflow, top | 0 before detailed routing | 370 tracks, all in the spine | 938bc90, as above |
-| Skew, insertion delay | 100 ps, 595 ps across levels | tile tree 195 ps deep, 13.7 ps skew; top tree not built | f17027c, tile record |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on static IR drop alone; every other check passes | 5924cb1, Top clock tree and routing |
+| Core clock setup, tile | 0.9375 ns met | +29.0 ps | f17027c, tile sign-off |
+| Core clock setup, top | 0.9375 ns met | +9.2 ps (sign-off, func, SS) | 5924cb1, top sign-off |
+| Hold at FF, tile and top | met | tile +8.8 ps, top +10.6 ps | f17027c, 5924cb1 |
+| Flat timing across both levels | setup at SS, hold at FF | setup +17.4 ps, hold +10.9 ps | 5924cb1, `make flat-timing` |
+| Fabric clock, port budgets, modes | specification values, `func` and `shift` | top sign-off passes slack, sdc, constrained, exceptions and clocks in both modes | 5924cb1, top sign-off |
+| Skew across tiles and top | 100 ps | 47.5 ps (top sign-off), 63 ps over both levels (`make flat-timing`) | 5924cb1 |
+| Insertion delay | 595 ps | 595.3 ps (top sign-off), 587 ps mean over both levels | 5924cb1 |
+| Static IR drop | 2% per rail: 0.5% tile, 1.5% top | tile 0.21%; top 4.02% VDD, 4.63% VSS (**open**) | f17027c, 5924cb1 |
 | Tile starting utilization | 58% | 57.4% | 45e723c, Lane tile placement |
-| Channels between tiles | 10 um at most | 9.9 um | 938bc90, top record |
-| Outline | about 1.6:1 | 367.6 x 231.1 um, 1.59:1 | 938bc90, top record |
-| SLVT share | 25% of cells at most | 0% (tile and top) | f17027c, 938bc90 |
-| Static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.21%; top not run | f17027c, tile record |
-| Peak rate | 1.0 operation a cycle | 1.000 (`FIGURE ops_per_cycle`) | 65337f3, bench run `workload` |
-| Mixed rate with loads and exports | reported | 0.836 | 65337f3, bench run `workload` |
+| Channels between tiles | 10 um at most | 9.9 um | 5924cb1, `make targets` |
+| Every third M7 track free | no wire on it | none on the routed top | 5924cb1, `make targets` |
+| Facing tile pins | one track a pair | 160 pairs on each of six tile pairs | 5924cb1, `make targets` |
+| SLVT share | 25% of cells at most | 0% on both levels | 5924cb1, `make targets` |
+| Outline | about 1.6:1 | 1.59:1 | 5924cb1, Top placement and global route |
+| Peak rate | 1.0 operation a cycle | 1.000 (`FIGURE ops_per_cycle`) | 41573eb, bench run `workload` |
+| Mixed rate with loads and exports | reported | 0.836 | 41573eb, bench run `workload` |
 | Tile latency | 12 cycles pin to pin at most | 8 cycles, written 1 cycle later | c3f2c0a, tile bench runs |
-| Dependent read | within 20 cycles of the producer's acceptance | 14 cycles (A+14) | 65337f3, bench run `directed` |
+| Dependent read | within 20 cycles of the producer's acceptance | 14 cycles (A+14) | 41573eb, bench run `directed` |
+| Scan | chains stitched tile to tile | 12 chains shift through the routed top (lengths 56 to 2,016) | 5924cb1, `make scan-sim-valu` |
 | Size | about 241,000 cells planned | tile 13,103 cells at synthesis, so the plan is corrected to about 122,000 | c3f2c0a, First synthesis of the tile |
 
 The tile came out at less than half of its planned 28,000 cells at every
@@ -47,12 +50,19 @@ corrected in the specification. No logic was added to reach a count.
 
 ## What is open
 
-- The top: global-route overflow in the SRAM pair channels, setup 32 ps short
-  at global route on SRAM reads across three columns, about 21,000 repair
-  buffers on the spine buses, unstitched top scan chains, and no clock tree,
-  routing, GDS or sign-off yet.
-- Flat timing across both levels, and the skew and insertion-delay script,
-  need the routed top.
+- Static IR drop of the top: 4.02% on VDD and 4.63% on VSS against 1.5%,
+  worst over the upper tiles, which are fed through single-track M7 straps.
+  Two denser grids moved the placement and cost 46 to 50 ps on the paths
+  from `ld_valid` and `ex_ready` into clock-gate enables, so neither was
+  kept, and their drop was not measured.
+- Those port-to-clock-gate paths are met only by the tree builder's placement
+  of cloned gates. The RTL change that removes them is written out in the
+  top's routing record; it waits for the next RTL change window, so the RTL
+  is not frozen yet and coverage is not yet in CI.
+- Global routing of the top ended with 4 tracks of overflow, and detailed
+  routing was started with up to 30 allowed; it finished with no violations.
+- The top's hand-off views (LEF, Liberty at SS and FF, SPEF and SDC as a make
+  target) are not built yet; the tile's are (`make lane-views`).
 - One top-bench mutant in the control draw survives: an SRAM read enable
   held on, which changes no output (every read is captured one edge later,
   so an extra read on an idle edge is never used).
@@ -75,7 +85,9 @@ sign-off and judges every level.
 |---|---|
 | `make ci` | the test command of CI (`.ci/run` calls it): model checks, both benches with mutants, the tile through placement with floorplan check, equivalence and early sign-off, the routed tile, the top through placement, and the scan and reset simulations |
 | `make lane-views` | the tile from RTL to GDS, netlist, LEF and Liberty at SS, TT and FF |
-| `make valu-place` | the top through placement; `make valu-route-estimate` adds global routing |
+| `make valu-place` | the top through placement |
+| `make valu-final` | the top through routing to GDS |
+| `make targets`, `make flat-timing` | the own scripts for the targets that sign-off does not measure, and flat timing across both levels |
 | `signoff run signoff/valu_lane.toml` | the tile's sign-off |
 
 Documents: the specification (`doc/plan.rst`), the interface guide
