@@ -136,24 +136,32 @@ module valu_export (
 
     assign bank_data = capture_bank ? bank1_data[component] : bank0_data[component];
 
+    // Both enables come from registers, so ex_ready reaches no clock gate.
+    // The first entry is clocked while it captures or a second entry waits,
+    // and the data side decides between a capture, a shift and a hold.
     valu_clock_gate u_first_gate (
       .clk         (clk),
-      .enable      ((capturing[component] & !slot_after_shift) | (transfer & second_valid)),
+      .enable      (capturing[component] | second_valid),
       .test_enable (scan_en),
       .gated_clk   (first_clk)
     );
 
+    // A capture for the second entry that meets a transfer lands in the first
+    // entry, and the copy left in the second entry is never read, because the
+    // second entry is empty after that edge.
     valu_clock_gate u_second_gate (
       .clk         (clk),
-      .enable      (capturing[component] & slot_after_shift),
+      .enable      (capturing[component] & slot),
       .test_enable (scan_en),
       .gated_clk   (second_clk)
     );
 
-    // The capture flag alone picks the source, because a capture during a shift
-    // always lands in the first entry.
     always_ff @(posedge first_clk) begin
-      first_data <= capturing[component] ? bank_data : second_data;
+      if (capturing[component] && !slot_after_shift) begin
+        first_data <= bank_data;
+      end else if (transfer) begin
+        first_data <= second_data;
+      end
     end
 
     always_ff @(posedge second_clk) begin

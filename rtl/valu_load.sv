@@ -76,10 +76,13 @@ module valu_load (
   assign waiting = full & !active;
   assign aged = age[3];
 
-  // Clock the buffer only when a load is taken
+  // Clock the buffer while it is free
+  // The enable comes from registers, so ld_valid reaches no clock gate. The
+  // buffer is empty whenever ld_ready is high, so an edge without ld_valid
+  // loads values that nothing reads, and full records the acceptance.
   valu_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (ld_ready),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
