@@ -30,6 +30,8 @@ module valu_export (
   logic [3:0]   capturing;
   logic [3:0]   age;
   logic         slot;
+  logic         head;
+  logic         capture_entry;
   logic         capture_bank;
   logic         slot_after_shift;
   logic         finish;
@@ -71,6 +73,17 @@ module valu_export (
       valid_q <= first_valid_next & first_complete_next;
       second_valid <= (second_valid | dispatch_second) & !transfer;
       second_complete <= (second_complete & !transfer) | (finish & slot_after_shift);
+    end
+  end
+
+  // Point at the entry that ex_data shows
+  // The two data entries take turns: a transfer hands the head to the other
+  // entry, so no data moves and ex_ready reaches only this and the flags.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head <= 1'b0;
+    end else begin
+      head <= head ^ transfer;
     end
   end
 
@@ -127,49 +140,43 @@ module valu_export (
   end
 
   // Capture the data, one clock gate for each component and entry
+  // The export being read sits in the entry after the head when it is second
+  // in line, so the entry that captures comes from registers alone.
+  assign capture_entry = head ^ slot;
+
   for (genvar component = 0; component < 4; component++) begin : g_component
     logic [255:0] bank_data;
-    logic [255:0] first_data;
-    logic [255:0] second_data;
-    logic         first_clk;
-    logic         second_clk;
+    logic [255:0] entry0_data;
+    logic [255:0] entry1_data;
+    logic         entry0_clk;
+    logic         entry1_clk;
 
     assign bank_data = capture_bank ? bank1_data[component] : bank0_data[component];
 
-    // Both enables come from registers, so ex_ready reaches no clock gate.
-    // The first entry is clocked while it captures or a second entry waits,
-    // and the data side decides between a capture, a shift and a hold.
-    valu_clock_gate u_first_gate (
+    valu_clock_gate u_entry0_gate (
       .clk         (clk),
-      .enable      (capturing[component] | second_valid),
+      .enable      (capturing[component] & !capture_entry),
       .test_enable (scan_en),
-      .gated_clk   (first_clk)
+      .gated_clk   (entry0_clk)
     );
 
-    // A capture for the second entry that meets a transfer lands in the first
-    // entry, and the copy left in the second entry is never read, because the
-    // second entry is empty after that edge.
-    valu_clock_gate u_second_gate (
+    valu_clock_gate u_entry1_gate (
       .clk         (clk),
-      .enable      (capturing[component] & slot),
+      .enable      (capturing[component] & capture_entry),
       .test_enable (scan_en),
-      .gated_clk   (second_clk)
+      .gated_clk   (entry1_clk)
     );
 
-    always_ff @(posedge first_clk) begin
-      if (capturing[component] && !slot_after_shift) begin
-        first_data <= bank_data;
-      end else if (transfer) begin
-        first_data <= second_data;
-      end
+    always_ff @(posedge entry0_clk) begin
+      entry0_data <= bank_data;
     end
 
-    always_ff @(posedge second_clk) begin
-      second_data <= bank_data;
+    always_ff @(posedge entry1_clk) begin
+      entry1_data <= bank_data;
     end
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-      assign ex_data[128*lane + 32*component +: 32] = first_data[32*lane +: 32];
+      assign ex_data[128*lane + 32*component +: 32] = head ? entry1_data[32*lane +: 32] : entry0_data[32*lane +: 32];
     end
   end
 

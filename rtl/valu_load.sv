@@ -34,7 +34,6 @@ module valu_load (
   logic       empty_load;
   logic       done;
   logic [3:0] age;
-  logic       buffer_clk;
 
   // Answer the handshake
   assign ld_ready = ready_q & reset_n;
@@ -77,21 +76,42 @@ module valu_load (
   assign aged = age[3];
 
   // Clock the buffer while it is free
-  // The enable comes from registers, so ld_valid reaches no clock gate. The
+  // The enables come from registers, so ld_valid reaches no clock gate. The
   // buffer is empty whenever ld_ready is high, so an edge without ld_valid
   // loads values that nothing reads, and full records the acceptance.
-  valu_clock_gate u_buffer_gate (
+  // The descriptor and each component's data have a gate of their own, so
+  // that each gate sits among its flops, which lie between the load port
+  // and that component's SRAM pair.
+  logic       descriptor_clk;
+
+  valu_clock_gate u_descriptor_gate (
     .clk         (clk),
     .enable      (ld_ready),
     .test_enable (scan_en),
-    .gated_clk   (buffer_clk)
+    .gated_clk   (descriptor_clk)
   );
 
-  always_ff @(posedge buffer_clk) begin
+  always_ff @(posedge descriptor_clk) begin
     uniform <= ld_uniform;
     index <= ld_index;
     mask <= ld_mask;
-    data <= ld_data;
+  end
+
+  for (genvar component = 0; component < 4; component++) begin : g_component
+    logic component_clk;
+
+    valu_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (ld_ready),
+      .test_enable (scan_en),
+      .gated_clk   (component_clk)
+    );
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      always_ff @(posedge component_clk) begin
+        data[128*lane + 32*component +: 32] <= ld_data[128*lane + 32*component +: 32];
+      end
+    end
   end
 
 endmodule
