@@ -103,16 +103,16 @@ driver = "BUFx4_ASAP7_75t_R"
 
 # Supply sources
 # The GPU's grid feeds the block's M9 straps at points on a 50 um grid. The
-# straps of each net stand 25 um apart, so every other one is fed, at 50 um
+# straps of each net stand 6.25 um apart, so every eighth one is fed, at 50 um
 # steps along it.
 
 [power]
 sources.VDD = [
-  ["M9", 10.36, 15.56], ["M9", 60.36, 15.56], ["M9", 110.36, 15.56], ["M9", 160.36, 15.56], ["M9", 210.36, 15.56], ["M9", 260.36, 15.56], ["M9", 310.36, 15.56], ["M9", 360.36, 15.56],
-  ["M9", 10.36, 65.56], ["M9", 60.36, 65.56], ["M9", 110.36, 65.56], ["M9", 160.36, 65.56], ["M9", 210.36, 65.56], ["M9", 260.36, 65.56], ["M9", 310.36, 65.56], ["M9", 360.36, 65.56],
-  ["M9", 10.36, 115.56], ["M9", 60.36, 115.56], ["M9", 110.36, 115.56], ["M9", 160.36, 115.56], ["M9", 210.36, 115.56], ["M9", 260.36, 115.56], ["M9", 310.36, 115.56], ["M9", 360.36, 115.56],
-  ["M9", 10.36, 165.56], ["M9", 60.36, 165.56], ["M9", 110.36, 165.56], ["M9", 160.36, 165.56], ["M9", 210.36, 165.56], ["M9", 260.36, 165.56], ["M9", 310.36, 165.56], ["M9", 360.36, 165.56],
-  ["M9", 10.36, 215.56], ["M9", 60.36, 215.56], ["M9", 110.36, 215.56], ["M9", 160.36, 215.56], ["M9", 210.36, 215.56], ["M9", 260.36, 215.56], ["M9", 310.36, 215.56], ["M9", 360.36, 215.56],
+  ["M9", 10.285, 15.56], ["M9", 60.285, 15.56], ["M9", 110.285, 15.56], ["M9", 160.285, 15.56], ["M9", 210.285, 15.56], ["M9", 260.285, 15.56], ["M9", 310.285, 15.56], ["M9", 360.285, 15.56],
+  ["M9", 10.285, 65.56], ["M9", 60.285, 65.56], ["M9", 110.285, 65.56], ["M9", 160.285, 65.56], ["M9", 210.285, 65.56], ["M9", 260.285, 65.56], ["M9", 310.285, 65.56], ["M9", 360.285, 65.56],
+  ["M9", 10.285, 115.56], ["M9", 60.285, 115.56], ["M9", 110.285, 115.56], ["M9", 160.285, 115.56], ["M9", 210.285, 115.56], ["M9", 260.285, 115.56], ["M9", 310.285, 115.56], ["M9", 360.285, 115.56],
+  ["M9", 10.285, 165.56], ["M9", 60.285, 165.56], ["M9", 110.285, 165.56], ["M9", 160.285, 165.56], ["M9", 210.285, 165.56], ["M9", 260.285, 165.56], ["M9", 310.285, 165.56], ["M9", 360.285, 165.56],
+  ["M9", 10.285, 215.56], ["M9", 60.285, 215.56], ["M9", 110.285, 215.56], ["M9", 160.285, 215.56], ["M9", 210.285, 215.56], ["M9", 260.285, 215.56], ["M9", 310.285, 215.56], ["M9", 360.285, 215.56],
 ]
 sources.VSS = [
   ["M9", 7.16, 15.56], ["M9", 57.16, 15.56], ["M9", 107.16, 15.56], ["M9", 157.16, 15.56], ["M9", 207.16, 15.56], ["M9", 257.16, 15.56], ["M9", 307.16, 15.56], ["M9", 357.16, 15.56],
