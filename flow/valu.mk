@@ -34,12 +34,25 @@ VALU_DONT_USE       = $(filter-out DFFASRHQNx1_ASAP7*,$(DONT_USE_CELLS))
 VALU_SYNTH_DONT_USE = $(VALU_DONT_USE) SDF*
 
 # Floorplan, grid and placement
-VALU_PLACE_DENSITY ?= 0.55
+# The spine's rows are about a tenth full, so a low target density spreads
+# the cells, which left less overflow at the SRAM pin edges than 0.55 did.
+VALU_PLACE_DENSITY ?= 0.40
+# Cell density inside the SRAM pair channels, in percent
+VALU_CHANNEL_DENSITY ?= 50
 
 # Clock tree, repair and routing
-# Global routing leaves up to about 20 tracks of overflow at the SRAM pin edges and channel mouths, mostly around the east pair, which the detailed router then clears with no violation left. Any more stops the global route stage.
 VALU_HOLD_MARGIN     ?= 10
-VALU_OVERFLOW_TRACKS ?= 30
+# Setup margin on the global routes
+# Extraction read the load port paths 9 ps worse than the global-route
+# estimate, so repair there aims at 15 ps.
+VALU_SETUP_MARGIN    ?= 15
+# Hold margin of the repair on the extracted wires
+VALU_ECO_HOLD_MARGIN ?= 5
+# Overflow allowed after repair on the global routes, in tracks
+# The specification asks for none. The routes after repair keep one track of
+# overflow in one gcell at an M6 strap below the east pair, which the detailed
+# router clears; this stays an open item. Any more stops the stage.
+VALU_OVERFLOW_TRACKS ?= 1
 VALU_FILL_CELLS  = $(FILL_CELLS)
 
 # Outputs
@@ -52,7 +65,7 @@ VALU_ENV = env NUM_CORES=$(VALU_THREADS) CORNER_ROLE=slow \
   VALU_VERILOG='$(VALU_VERILOG)' VALU_SDC=$(VALU_SDC) VALU_FLOW_SDC=$(VALU_FLOW_SDC) VALU_DONT_USE='$(VALU_DONT_USE)' \
   VALU_MACRO_LEF='$(SRAM_LEF) $(LANE_LEF)' VALU_MACRO_LIB='$(SRAM_LIB) $(LANE_LIB_SS)' \
   VALU_SLOW_LIBS='$(VALU_LIBS_SS) $(SRAM_LIB) $(LANE_LIB_SS)' VALU_FAST_LIBS='$(VALU_LIBS_FF) $(SRAM_LIB) $(LANE_LIB_FF)' \
-  VALU_PLACE_DENSITY=$(VALU_PLACE_DENSITY) VALU_HOLD_MARGIN=$(VALU_HOLD_MARGIN) VALU_OVERFLOW_TRACKS=$(VALU_OVERFLOW_TRACKS) VALU_FILL_CELLS='$(VALU_FILL_CELLS)' \
+  VALU_PLACE_DENSITY=$(VALU_PLACE_DENSITY) VALU_CHANNEL_DENSITY=$(VALU_CHANNEL_DENSITY) VALU_HOLD_MARGIN=$(VALU_HOLD_MARGIN) VALU_SETUP_MARGIN=$(VALU_SETUP_MARGIN) VALU_ECO_HOLD_MARGIN=$(VALU_ECO_HOLD_MARGIN) VALU_OVERFLOW_TRACKS=$(VALU_OVERFLOW_TRACKS) VALU_FILL_CELLS='$(VALU_FILL_CELLS)' \
   VALU_LAYOUT_SETTINGS=$(VALU_LAYOUT_SETTINGS)
 
 # Both corners from the clock tree on
@@ -80,7 +93,7 @@ define valu_stage
 endef
 
 VALU_TARGETS = valu-views valu-synth valu-floorplan valu-pdn valu-place valu-route-estimate valu-image \
-  valu-cts valu-groute valu-route valu-final valu-image-route
+  valu-cts valu-groute valu-route valu-eco valu-final valu-image-route
 .PHONY: $(VALU_TARGETS) valu-clean valu-run
 $(VALU_TARGETS): NUM_CORES = $(VALU_THREADS)
 
@@ -106,7 +119,7 @@ valu-pdn: valu-floorplan
 	$(call valu_stage,3_pdn,$(VALU_RESULTS)/2_floorplan.odb flow/valu/load.tcl flow/valu/pdn.tcl flow/valu/check_m7.tcl,,$(VALU_RESULTS)/3_pdn.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/pdn.tcl)
 
 valu-place: valu-pdn
-	$(call valu_stage,4_place,$(VALU_RESULTS)/3_pdn.odb $(VALU_LAYOUT_FILES) flow/valu/place.tcl flow/valu/scan_stitch.tcl flow/valu/report.tcl,$(LIB_FILES) $(VALU_DONT_USE) $(VALU_PLACE_DENSITY),$(VALU_RESULTS)/4_place.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/place.tcl)
+	$(call valu_stage,4_place,$(VALU_RESULTS)/3_pdn.odb $(VALU_LAYOUT_FILES) flow/valu/place.tcl flow/valu/scan_stitch.tcl flow/valu/report.tcl,$(LIB_FILES) $(VALU_DONT_USE) $(VALU_PLACE_DENSITY) $(VALU_CHANNEL_DENSITY),$(VALU_RESULTS)/4_place.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/place.tcl)
 
 # Global route of the placed top, for its congestion over the spine
 valu-route-estimate: valu-place
@@ -124,7 +137,7 @@ valu-cts: valu-place
 
 # Global route, repair on its wires, antenna check
 valu-groute: valu-cts
-	$(call valu_stage,6_groute,$(VALU_RESULTS)/5_cts.odb $(VALU_CORNER_FILES) flow/valu/groute.tcl flow/valu/congestion.tcl flow/valu/check_m7.tcl,$(VALU_DONT_USE) $(VALU_HOLD_MARGIN) $(VALU_OVERFLOW_TRACKS),$(VALU_RESULTS)/6_groute.odb,$(VALU_CORNERS_ENV) $(PNR_CMD) flow/valu/groute.tcl)
+	$(call valu_stage,6_groute,$(VALU_RESULTS)/5_cts.odb $(VALU_CORNER_FILES) flow/valu/groute.tcl flow/valu/congestion.tcl flow/valu/check_m7.tcl,$(VALU_DONT_USE) $(VALU_HOLD_MARGIN) $(VALU_SETUP_MARGIN) $(VALU_OVERFLOW_TRACKS),$(VALU_RESULTS)/6_groute.odb,$(VALU_CORNERS_ENV) $(PNR_CMD) flow/valu/groute.tcl)
 	@sed -n '/Final congestion report/,/^Total/p' $(VALU_LOGS)/6_groute.log > $(VALU_REPORTS)/6_groute_layers.rpt
 	@cat $(VALU_REPORTS)/6_groute_layers.rpt $(VALU_REPORTS)/6_groute_spine.rpt
 
@@ -132,9 +145,13 @@ valu-groute: valu-cts
 valu-route: valu-groute
 	$(call valu_stage,7_route,$(VALU_RESULTS)/6_groute.odb $(VALU_CORNER_FILES) flow/valu/route.tcl,$(VALU_FILL_CELLS),$(VALU_RESULTS)/7_route.odb,$(VALU_CORNERS_ENV) $(PNR_CMD) flow/valu/route.tcl)
 
+# Hold repair on the extracted wires of the routed top
+valu-eco: valu-route
+	$(call valu_stage,7_eco,$(VALU_RESULTS)/7_route.odb $(VALU_CORNER_FILES) flow/valu/eco.tcl,$(RCX_RULES) $(VALU_DONT_USE) $(VALU_ECO_HOLD_MARGIN) $(VALU_FILL_CELLS),$(VALU_RESULTS)/7_eco.odb,$(VALU_CORNERS_ENV) $(PNR_CMD) flow/valu/eco.tcl)
+
 # Final checks, database, netlist and extraction, then the GDS with the tile's and the SRAMs' own
-valu-final: valu-route
-	$(call valu_stage,8_final,$(VALU_RESULTS)/7_route.odb $(VALU_CORNER_FILES) flow/valu/final.tcl flow/valu/clock_report.tcl flow/valu/check_m7.tcl,$(RCX_RULES),$(VALU_RESULTS)/8_final.def,$(VALU_CORNERS_ENV) $(PNR_CMD) flow/valu/final.tcl)
+valu-final: valu-eco
+	$(call valu_stage,8_final,$(VALU_RESULTS)/7_eco.odb $(VALU_CORNER_FILES) flow/valu/final.tcl flow/valu/clock_report.tcl flow/valu/check_m7.tcl,$(RCX_RULES),$(VALU_RESULTS)/8_final.def,$(VALU_CORNERS_ENV) $(PNR_CMD) flow/valu/final.tcl)
 	$(call valu_stage,8_final_gds,$(VALU_RESULTS)/8_final.def $(LANE_GDS) $(LANE_LEF) flow/valu/gds_merge.py,$(SC_GDS) $(SC_LEF) $(SRAM_LEF) $(KLAYOUT_TECH_FILE),$(VALU_RESULTS)/8_final.gds,env VALU_RESULTS=$(VALU_RESULTS) SRAM_LEF='$(SRAM_LEF)' LANE_LEF=$(LANE_LEF) LANE_GDS=$(LANE_GDS) klayout -zz -r flow/valu/gds_merge.py)
 
 valu-image-route: valu-final
@@ -146,3 +163,4 @@ valu-clean:
 # Run a scratch script in a top layout session, as: make valu-run SCRIPT=file.tcl
 valu-run:
 	$(VALU_CORNERS_ENV) $(PNR_CMD) $(SCRIPT)
+

@@ -1,7 +1,7 @@
 # Top final database, netlist and reports
 
 source flow/valu/load.tcl
-read_db $::env(VALU_RESULTS)/7_route.odb
+read_db $::env(VALU_RESULTS)/7_eco.odb
 if {$::env(VALU_LAYOUT_SETTINGS) ne ""} { source $::env(VALU_LAYOUT_SETTINGS) }
 set ::clock_tree_built 1
 read_sdc $::env(VALU_FLOW_SDC)

@@ -41,7 +41,7 @@ puts "Global route: repair"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(VALU_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(VALU_HOLD_MARGIN)
 detailed_placement
 set congestion $reports/${stage}_congestion_repair.rpt

@@ -34,8 +34,9 @@ foreach west $srams {
   set top [expr {[$west_box yMax] / double($dbu)}]
   lappend mouth_blockages [create_blockage -region [list $left [expr {$bottom - 10}] $right $bottom] -max_density 25]
   lappend mouth_blockages [create_blockage -region [list $left $top $right [expr {$top + 10}]] -max_density 25]
+  lappend mouth_blockages [create_blockage -region [list $left $bottom $right $top] -max_density $::env(VALU_CHANNEL_DENSITY)]
 }
-puts "Placement: [llength $mouth_blockages] blockages at the SRAM channel mouths"
+puts "Placement: [llength $mouth_blockages] blockages in and at the mouths of the SRAM pair channels"
 
 # Place globally
 puts "Placement: global placement"
