@@ -179,4 +179,5 @@ ci-lane:
 
 clean:
 	rm -rf $(RESULTS_DIR)
+include signoff.mk
 include ci.mk

@@ -1,0 +1,26 @@
+# Whole sign-off of both levels
+# Builds the tile and the top from the checkout to GDS, runs the sign-off of
+# each level and the own scripts, and fails at the end if any step failed.
+# It runs outside CI, one whole sign-off at a time.
+
+SIGNOFF_JOBS ?= 4
+SIGNOFF_STEPS = lane-views signoff-lane valu-final valu-image-route valu-handoff signoff-valu \
+  targets flat-timing scan-sim scan-sim-valu xprop-sim
+
+.PHONY: signoff signoff-lane signoff-valu
+
+signoff:
+	@start=$$(date +%s); failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then failed="$$failed $$step"; echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed steps:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-lane:
+	signoff run signoff/valu_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/valu_lane
+
+signoff-valu:
+	signoff run signoff/valu.toml -j $(SIGNOFF_JOBS) --out build/signoff/valu
