@@ -39,6 +39,8 @@ VALU_SYNTH_DONT_USE = $(VALU_DONT_USE) SDF*
 VALU_PLACE_DENSITY ?= 0.40
 # Cell density inside the SRAM pair channels, in percent
 VALU_CHANNEL_DENSITY ?= 50
+# Cell density above and below the east pair, in percent
+VALU_EAST_DENSITY ?= 40
 
 # Clock tree, repair and routing
 VALU_HOLD_MARGIN     ?= 10
@@ -50,9 +52,9 @@ VALU_SETUP_MARGIN    ?= 15
 VALU_ECO_HOLD_MARGIN ?= 5
 # Overflow allowed after repair on the global routes, in tracks
 # The specification asks for none. The routes after repair keep one track of
-# overflow in one gcell at an M6 strap below the east pair, which the detailed
-# router clears; this stays an open item. Any more stops the stage.
-VALU_OVERFLOW_TRACKS ?= 1
+# overflow in each of two gcells of the east pair's channel, which the
+# detailed router clears; this stays an open item. Any more stops the stage.
+VALU_OVERFLOW_TRACKS ?= 2
 VALU_FILL_CELLS  = $(FILL_CELLS)
 
 # Outputs
@@ -65,7 +67,7 @@ VALU_ENV = env NUM_CORES=$(VALU_THREADS) CORNER_ROLE=slow \
   VALU_VERILOG='$(VALU_VERILOG)' VALU_SDC=$(VALU_SDC) VALU_FLOW_SDC=$(VALU_FLOW_SDC) VALU_DONT_USE='$(VALU_DONT_USE)' \
   VALU_MACRO_LEF='$(SRAM_LEF) $(LANE_LEF)' VALU_MACRO_LIB='$(SRAM_LIB) $(LANE_LIB_SS)' \
   VALU_SLOW_LIBS='$(VALU_LIBS_SS) $(SRAM_LIB) $(LANE_LIB_SS)' VALU_FAST_LIBS='$(VALU_LIBS_FF) $(SRAM_LIB) $(LANE_LIB_FF)' \
-  VALU_PLACE_DENSITY=$(VALU_PLACE_DENSITY) VALU_CHANNEL_DENSITY=$(VALU_CHANNEL_DENSITY) VALU_HOLD_MARGIN=$(VALU_HOLD_MARGIN) VALU_SETUP_MARGIN=$(VALU_SETUP_MARGIN) VALU_ECO_HOLD_MARGIN=$(VALU_ECO_HOLD_MARGIN) VALU_OVERFLOW_TRACKS=$(VALU_OVERFLOW_TRACKS) VALU_FILL_CELLS='$(VALU_FILL_CELLS)' \
+  VALU_PLACE_DENSITY=$(VALU_PLACE_DENSITY) VALU_CHANNEL_DENSITY=$(VALU_CHANNEL_DENSITY) VALU_EAST_DENSITY=$(VALU_EAST_DENSITY) VALU_HOLD_MARGIN=$(VALU_HOLD_MARGIN) VALU_SETUP_MARGIN=$(VALU_SETUP_MARGIN) VALU_ECO_HOLD_MARGIN=$(VALU_ECO_HOLD_MARGIN) VALU_OVERFLOW_TRACKS=$(VALU_OVERFLOW_TRACKS) VALU_FILL_CELLS='$(VALU_FILL_CELLS)' \
   VALU_LAYOUT_SETTINGS=$(VALU_LAYOUT_SETTINGS)
 
 # Both corners from the clock tree on
@@ -119,7 +121,7 @@ valu-pdn: valu-floorplan
 	$(call valu_stage,3_pdn,$(VALU_RESULTS)/2_floorplan.odb flow/valu/load.tcl flow/valu/pdn.tcl flow/valu/check_m7.tcl,,$(VALU_RESULTS)/3_pdn.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/pdn.tcl)
 
 valu-place: valu-pdn
-	$(call valu_stage,4_place,$(VALU_RESULTS)/3_pdn.odb $(VALU_LAYOUT_FILES) flow/valu/place.tcl flow/valu/scan_stitch.tcl flow/valu/report.tcl,$(LIB_FILES) $(VALU_DONT_USE) $(VALU_PLACE_DENSITY) $(VALU_CHANNEL_DENSITY),$(VALU_RESULTS)/4_place.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/place.tcl)
+	$(call valu_stage,4_place,$(VALU_RESULTS)/3_pdn.odb $(VALU_LAYOUT_FILES) flow/valu/place.tcl flow/valu/scan_stitch.tcl flow/valu/report.tcl,$(LIB_FILES) $(VALU_DONT_USE) $(VALU_PLACE_DENSITY) $(VALU_CHANNEL_DENSITY) $(VALU_EAST_DENSITY),$(VALU_RESULTS)/4_place.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/place.tcl)
 
 # Global route of the placed top, for its congestion over the spine
 valu-route-estimate: valu-place

@@ -35,7 +35,7 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7
   {*}$::clock_tree_options
 
 # Hang each SRAM on the nearest leaf of the register tree
-# A leaf is a tree buffer that drives register clock pins and reaches core_clk through buffers alone, so no clock gate lies above it. Each SRAM gets a copy of the nearest leaf buffer beside its clock pin, fed from the same net, so it is clocked with the registers around it. Joined to the leaf net itself, two SRAM clock pins slowed that leaf's registers by 60 to 80 ps.
+# A leaf is a tree buffer that drives register clock pins and reaches core_clk through buffers alone, so no clock gate lies above it. A buffer that drives only clock gates stands higher in the tree and is no leaf: an SRAM on such a copy was clocked 120 ps early. Each SRAM gets a copy of the nearest leaf buffer beside its clock pin, fed from the same net, so it is clocked with the registers around it. Joined to the leaf net itself, two SRAM clock pins slowed that leaf's registers by 60 to 80 ps.
 proc ungated {inst} {
   while {1} {
     set net [[$inst findITerm A] getNet]
@@ -55,7 +55,7 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]] || ![ungated [$driver getInst]]} continue
   set registers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr registers }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr registers }
   }
   if {$registers == 0} continue
   set box [[$driver getInst] getBBox]

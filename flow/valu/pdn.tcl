@@ -9,60 +9,55 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strap positions from the tile rows
-# Inside a tile the current runs along its M5 supply pins, 0.12 um wide, to
-# the nearest top M6 strap, and the drop there grows with the square of that
-# run. So each tile gets four M6 strap pairs at an even pitch, with half a
-# pitch at both of its ends, and the pitch divides the distance between the
-# rows, so that both rows see the same pattern. Each M8 pair stands over an
-# M6 pair, so the current goes from M8 to M6 through the vias of a
-# single-track M7 strap rather than along it.
+# Strap positions from the tiles' supply pins
+# The drop analysis draws each tile's current from the middle of its M5 supply pins, which are 0.12 um wide, so the run from there to the nearest M6 strap sets most of the tile's drop at the top. An M6 pair therefore crosses each tile at the middle of its pins, with its two straps as close as the rules allow, and further pairs follow at a pitch that keeps them off the tile's lane edge. The pitch divides the distance between the middles of the two rows, so both rows, flipped or not, see the same pattern. M8 pairs stand at half that pitch, and every other one overlaps the M6 pair below it net by net, so the current drops from M8 to M6 through the via stack of a single-track M7 strap.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
-set row_bottoms {}
+set middles {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "valu_lane"} {
-    lappend row_bottoms [[$inst getBBox] yMin]
-    set tile_height [[$inst getBBox] getDY]
-  }
+  if {[[$inst getMaster] getName] ne "valu_lane"} continue
+  set pins [[$inst findITerm VDD] getBBox]
+  lappend middles [expr {([$pins yMin] + [$pins yMax]) / 2}]
+  set tile_height [[$inst getBBox] getDY]
 }
-set row_bottoms [lsort -unique -integer $row_bottoms]
-if {[llength $row_bottoms] != 2} { error "Grid: expected two tile rows, found bottoms at $row_bottoms" }
-set row_distance [expr {[lindex $row_bottoms 1] - [lindex $row_bottoms 0]}]
-set pairs_per_tile 4
-set periods [expr {round(double($row_distance) / ($tile_height / double($pairs_per_tile)))}]
-set m6_pitch [expr {$row_distance / $periods}]
-if {$m6_pitch * $periods != $row_distance} { error "Grid: $periods M6 pitches do not span the rows' distance of $row_distance" }
+set middles [lsort -unique -integer $middles]
+if {[llength $middles] != 2} { error "Grid: expected the tiles' supply pins in two rows, found middles at $middles" }
+set row_distance [expr {[lindex $middles 1] - [lindex $middles 0]}]
 set m6_width 0.544
-set m8_width 1.6
-# The M8 straps stand evenly, two pairs in each M6 pitch.
-set m8_pair_spacing [expr {double($m6_pitch) / $dbu / 4 - $m8_width}]
-set pair_separation [expr {$m8_width + $m8_pair_spacing}]
-set m6_spacing [expr {$pair_separation - $m6_width}]
-# Centre of the first ground strap, from the core's edge
-set pair_centre [expr {[lindex $row_bottoms 0] + ($tile_height - ($pairs_per_tile - 1) * $m6_pitch) / 2}]
-set ground_centre [expr {round($pair_centre - $pair_separation * $dbu / 2) - [$core yMin]}]
-set ground_centre [expr {$ground_centre % $m6_pitch}]
+set m6_spacing 0.544
+# Keep the pairs two pitches from the middle 2 um clear of the tile's edge,
+# where the lane-edge pins are reached from the spine on M5 and M6.
+set edge_clearance [expr {round(2.0 * $dbu)}]
+set least_pitch [expr {($tile_height / 2 + $edge_clearance + round(($m6_width + $m6_spacing / 2) * $dbu)) / 2.0}]
+set periods [expr {int(floor($row_distance / $least_pitch))}]
+set m6_pitch [expr {2 * round($row_distance / (2.0 * $periods))}]
+set m8_width 2.0
+set m8_spacing 1.0
+set m6_ground [expr {([lindex $middles 0] - round(($m6_width + $m6_spacing) * $dbu / 2) - [$core yMin]) % $m6_pitch}]
+set m8_ground [expr {([lindex $middles 0] - round(($m8_width + $m8_spacing) * $dbu / 2) - [$core yMin]) % ($m6_pitch / 2)}]
 set m6_pitch_um [expr {double($m6_pitch) / $dbu}]
-set ground_centre_um [expr {double($ground_centre) / $dbu}]
-puts [format "Grid: M6 pairs every %.3f um from %.3f um, %d pitches between the tile rows" $m6_pitch_um $ground_centre_um $periods]
+set m6_ground_um [expr {double($m6_ground) / $dbu}]
+set m8_ground_um [expr {double($m8_ground) / $dbu}]
+puts [format "Grid: M6 pairs every %.3f um from %.3f um, %d pitches between the rows' pin middles, %d nm off at the upper row" \
+  $m6_pitch_um $m6_ground_um $periods [expr {$row_distance - $periods * $m6_pitch}]]
 
 # Core grid
 # Rails on M1 and M2 feed M5 straps in the logic areas. The M6 pairs above
 # cross tiles, spine and strips and take about a tenth of the M6 tracks, which
-# the spine buses share. M7 straps are single tracks of the kept M7 grid, which
-# bridge M6 to M8 without touching a free track. M8 and M9 carry the supply
-# in: M8 pairs at half the M6 pitch, and M9 straps at the kit's largest width
-# of 2 um, with a pair every 6.25 um, so that every 50 um of the feed grid
-# holds eight of each net. The M9 straps are the block's supply pins.
+# the spine buses share. M7 straps are single tracks of the kept M7 grid, a
+# pair every 2.496 um, which bridge M6 to M8 without touching a free track.
+# M8 and M9 carry the supply in at the kit's largest width of 2 um: M8 pairs at
+# half the M6 pitch, and M9 pairs every 6.25 um, so that every 50 um of the
+# feed grid holds eight straps of each net. The M9 straps are the block's
+# supply pins.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch_um -offset $ground_centre_um
-add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.032 -pitch 4.992 -offset 0 -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_pair_spacing -pitch [expr {$m6_pitch_um / 2}] -offset $ground_centre_um
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch_um -offset $m6_ground_um
+add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.032 -pitch 2.496 -offset 0 -snap_to_grid
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch [expr {$m6_pitch_um / 2}] -offset $m8_ground_um
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -107,6 +102,50 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "Grid: $lengthened M7 straps lengthened at both ends"
+
+# Trim the straps and the supply pins to the die
+# A few M5 straps and every M9 strap end up to 23 nm past the die's edge, and the M9 pins with them, which the abstract would carry out to the parent.
+set die [$block getDieArea]
+proc trimmed {box die} {
+  list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+    [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]
+}
+proc outside {box die} {
+  expr {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]}
+}
+set trimmed_count 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {M5 M6 M8 M9} || ![outside $box $die]} continue
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      set corners [trimmed $box $die]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer {*}$corners $shape
+      incr trimmed_count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set shapes {}
+      set cut 0
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$box getTechLayer] [trimmed $box $die]]
+        if {[outside $box $die]} { set cut 1 }
+      }
+      if {!$cut} continue
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $shapes { odb::dbBox_create $bpin [lindex $shape 0] {*}[lindex $shape 1] }
+      $bpin setPlacementStatus $status
+      incr trimmed_count
+    }
+  }
+}
+puts "Grid: $trimmed_count straps and pins trimmed to the die"
 
 # Resistance of the upper layers
 # The kit's layer values stop at M7, and a drop analysis needs M8 and M9 too.

@@ -38,6 +38,38 @@ foreach west $srams {
 }
 puts "Placement: [llength $mouth_blockages] blockages in and at the mouths of the SRAM pair channels"
 
+# Thin out the cells around the east pair
+# The export buffer and its capture multiplexers sit at the east end of the spine, and every read bit of the eight SRAMs runs to them. Packed above and below the east pair, they left a track of overflow in gcells there, so blockages over the pair's width, from the SRAMs to the tile rows, hold the cells there to a share of the rows.
+set east_left 0
+set east_right 0
+set sram_bottom 0
+set sram_top 0
+foreach sram $srams {
+  set box [$sram getBBox]
+  if {[$box xMax] > $east_right} {
+    set east_right [$box xMax]
+    set sram_bottom [$box yMin]
+    set sram_top [$box yMax]
+  }
+}
+foreach sram $srams {
+  set box [$sram getBBox]
+  if {[$box yMin] == $sram_bottom && [$box xMax] < $east_right && [$box xMax] > $east_left} { set east_left [$box xMin] }
+}
+set spine_bottom 0
+set spine_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "valu_lane"} continue
+  set box [$inst getBBox]
+  if {[$box yMax] <= $sram_bottom} { set spine_bottom [expr {max($spine_bottom, [$box yMax])}] }
+  if {[$box yMin] >= $sram_top} { set spine_top [expr {min($spine_top, [$box yMin])}] }
+}
+set region_left [expr {$east_left / double($dbu)}]
+set region_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+lappend mouth_blockages [create_blockage -region [list $region_left [expr {$spine_bottom / double($dbu)}] $region_right [expr {$sram_bottom / double($dbu)}]] -max_density $::env(VALU_EAST_DENSITY)]
+lappend mouth_blockages [create_blockage -region [list $region_left [expr {$sram_top / double($dbu)}] $region_right [expr {$spine_top / double($dbu)}]] -max_density $::env(VALU_EAST_DENSITY)]
+puts [format "Placement: east pair blockages from x = %.1f um, y = %.1f to %.1f and %.1f to %.1f um" $region_left [expr {$spine_bottom / double($dbu)}] [expr {$sram_bottom / double($dbu)}] [expr {$sram_top / double($dbu)}] [expr {$spine_top / double($dbu)}]]
+
 # Place globally
 puts "Placement: global placement"
 global_placement -timing_driven -routability_driven -density $::env(VALU_PLACE_DENSITY)

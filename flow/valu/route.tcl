@@ -27,6 +27,7 @@ if {[file exists $drc_report]} {
   set violations [regexp -all {violation type} [exec cat $drc_report]]
 }
 puts "Route: $violations violations after detailed route"
+if {$violations > 0} { error "Route: $violations routing violations, listed in $drc_report" }
 
 write_db $::env(VALU_RESULTS)/7_route.odb
 write_def $::env(VALU_RESULTS)/7_route.def
