@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases
-through it. Each row gives the failing case, its severity, the fix now in the
+through it, and the changed power grid of the top (rows R3) again later. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. A cover marked *not yet*
 has no run behind it so far.
 
@@ -159,3 +159,43 @@ has no run behind it so far.
      - A load dispatches only when every earlier operation has issued, so a
        later load never books an edge ahead of an earlier operation.
      - bench run ``directed`` (case ``load_stream``)
+   * - R3-1
+     - The longest M5 run inside a tile to a top M6 strap was given as 6.7
+       um; each net's strap stands 1.6 um off its pair's centre, so it is
+       8.07 um (VDD in ``u_lane4``), and its drop 1.45 times larger.
+     - minor
+     - The grid was laid out again: a pair crosses each tile at the middle
+       of its pins, 0.54 um from each net's strap, and the power section gives
+       the longest run (11.4 um) of the new pattern.
+     - static drop of the top sign-off (``ir``)
+   * - R3-2
+     - The M6 budget counted 10 tracks under each strap; beside a wide wire
+       the kit's spacing makes it 11 or 12 (404 of 3,611), and over the spine
+       1,762 of 1,990 are left, so at least 538 spine wires go on M4 or M2.
+     - minor
+     - The floorplan section counts the spine's tracks (1,789 of 1,991 free
+       with the new pattern), with M4 and M2 for the rest.
+     - global route of the top (no overflow allowed)
+   * - R3-3
+     - The floorplan table gave a die of about 336 x 210 um and a spine of
+       about 110 um; the feed points at x = 360.285 um lie outside such a die.
+     - minor
+     - The table gives the built sizes (367.632 x 231.12 um, spine 127.416
+       um).
+     - floorplan report of the top
+   * - R3-4
+     - Every M9 strap, and so every supply pin of the abstract, ran 9 nm past
+       the die's north and south edges, and some M5 straps 23 nm.
+     - minor
+     - The grid stage trims the M5 to M9 straps and the supply pins to the
+       die.
+     - the top's abstract (``make valu-handoff``)
+   * - R3-5
+     - The flow let detailed routing start with one track of overflow in the
+       spine, against the floorplan section.
+     - minor
+     - M3 and M4 keep 10% margin, and blockages hold the cells in the SRAM
+       pair channels and around the east pair to a share of the rows. Two
+       gcells in the east pair's channel keep one track each, so the stage
+       allows two tracks; this stays open.
+     - global route stage, which stops on more than two tracks (*open*)

@@ -710,7 +710,7 @@ flops and 11 through its ``fab_clk`` flops.
 Floorplan
 ---------
 
-The die is about 336 x 210 um (1.6:1). A horizontal spine about 110 um high
+The die is 367.632 x 231.12 um (1.59:1). A horizontal spine 127.416 um high
 runs across the middle. Tiles ``u_lane0`` to ``u_lane3`` stand in a row above
 it, west to east, at R0 with their lane edge facing south. Tiles ``u_lane4``
 to ``u_lane7`` stand below it, flipped (MX), so their lane edge faces north.
@@ -724,35 +724,37 @@ and one column of two tiles shares the SRAM pair below it.
      - Size
      - Derivation
    * - tile
-     - 66.528 x about 50 um
-     - the width makes the column pitch, tile and channel, 76.528 um, just
-       wider than an SRAM pair; the height gives 58% starting utilization for
+     - 66.528 x 51.84 um
+     - the width makes the column pitch, tile and channel, 76.464 um; the
+       height gives 58% starting utilization for
        13,100 cells; height a multiple of 2.16 um (eight rows of 0.27 um and
        45 M4 tracks of 0.048 um), width a multiple of 0.432 um (sites of
        0.054 um and M5 tracks of 0.048 um)
    * - channel between tiles
-     - at most 10 um
+     - 9.936 um (at most 10 um)
      - facing pins of neighbors joined across it on one M4 track
    * - SRAM pair
-     - 76.5 x 46.8 um
+     - 76.9 x 46.8 um
      - two ``fakeram7_64x256`` (33.25 x 46.8 um) at MY and R0 with their
-       pin edges facing across a channel of 10 um
+       pin edges facing across a channel of 10.4 um; the pairs stand 81.216
+       um apart, a little wider than the tile columns
    * - spine
-     - about 110 um
+     - 127.416 um
      - one SRAM height and rows of top logic above and below the pairs; the
        rest of the die's height at 1.6:1, which also gives the spine buses
        more M6 tracks
    * - west strip
-     - about 25 um
+     - 44.064 um
      - port registers of the operation, load and AHB-Lite interfaces, the
        issue logic, the uniform SRAM (16.72 x 84 um, pins facing east) and
        the broadcast launch registers
    * - east strip
-     - about 15 um
+     - 27.648 um
      - export buffer and export port registers
    * - die
-     - about 336 x 210 um
-     - 25 + 4 x 66.528 + 3 x 10 + 15 um wide, 1.6:1
+     - 367.632 x 231.12 um
+     - 44.064 + 4 x 66.528 + 3 x 9.936 + 27.648 um wide, set by the SRAM
+       pairs; two tile rows and the spine high, at 1.59:1
 
 The four register SRAM pairs stand in the spine, one pair (banks 0 and 1 of
 one component) under each tile column, x under the first column and w under
@@ -769,10 +771,10 @@ texture-return buses. The long spine buses (read data, load data, export data
 and results) run east and west on M6 over the spine and the tile rows, and
 come down to the tiles' lane-edge pins on M5. At the middle of the spine about
 2,300 wires cross: 1,024 read, 512 load, 512 export and 256 result bits.
-That is about 70% of the 3,280 M6 tracks over the die's height, so the
-top's M6 power straps are sparse over the tile rows, M4 in the spine's logic
-rows takes the rest, and global routing must show no overflow there before
-detailed routing starts.
+Over the spine's height the power straps leave 1,789 of its 1,991 M6
+tracks, so the top's M6 power straps are narrow pairs at a wide pitch, M4
+and M2 in the spine's logic rows take the rest, and global routing must show
+no overflow there before detailed routing starts.
 
 Facing pins of neighboring tiles share one M4 track. The kit's M4 tracks lie
 at ``0.012 + 0.048*k`` um. A tile whose height is a multiple of 2.16 um and
@@ -789,7 +791,31 @@ the M5 straps. The top's grid adds M6 straps across the tiles and the spine,
 which join the tile straps and the SRAMs' M4 supply pins through M5, and M8
 and M9 straps above, which carry the supply in from the GPU's grid. The
 block's supply pins are its M9 straps, and the drop analysis feeds them at
-points on a 50 um grid, as the GPU's grid would. Static drop is at most 2% of
-the supply on each rail in total: 0.5% inside the tile and 1.5% at the top.
-The register SRAMs are taken as 3 mW each and the uniform SRAM as 2 mW, as
-estimates. SLVT cells are at most 25% of the cells.
+points on a 50 um grid, as the GPU's grid would.
+
+Static drop is at most 2% of the supply on each rail in total: 0.5% inside
+the tile and 1.5% at the top. The register SRAMs are taken as 3 mW each and
+the uniform SRAM as 2 mW, as estimates. SLVT cells are at most 25% of the
+cells.
+
+At the top, a tile's current enters its M5 supply pins, which are 0.12 um
+wide and 3.9 ohm/um, and the top's drop analysis takes it at the middle of
+those pins. The top's M6 straps therefore come in pairs (0.544 um, one of
+each net, 0.544 um apart), and one pair crosses every tile at the middle of
+its pins, so that each net's strap lies 0.54 um from it. The other pairs
+follow at a pitch of 14.962 um, which divides the 179.54 um between the
+middles of the two rows into 12 and keeps the pairs two pitches away 2 um
+clear of the tiles' lane edges, where the lane-edge pins are reached on M5
+and M6. Each tile is crossed by three pairs, and no point of a supply pin is
+more than about 11.4 um from a strap of its net. With the kit's spacing beside a wide wire
+each strap blocks 11 or 12 M6 tracks, 338 of the 3,611 over the die's height
+and 202 of the 1,991 over the spine.
+
+M7 straps are single tracks of the kept M7 grid, one of each net every 4.992
+um. M8 and M9 are at the kit's largest width of 2 um. The M8 pairs (1 um
+apart) stand at half the M6 pitch, and every other one overlaps the M6 pair
+below it net by net, so the current passes from M8 to M6 through the via
+stack of an M7 strap rather than along it. The M9 straps come in pairs every
+6.25 um, so that each 50 um of the feed grid holds eight straps of each net,
+and the feed points lie on them.
+
