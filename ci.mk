@@ -19,10 +19,10 @@ ci:
 ci-model:
 	tests/model/run_model_checks.sh
 
-# Benches of both levels on the RTL, with their mutants
+# Benches of both levels on the RTL, with their mutants and coverage
 ci-bench:
-	signoff run signoff/valu_lane.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_bench_valu_lane
-	signoff run signoff/valu.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_bench_valu
+	signoff run signoff/valu_lane.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench_valu_lane
+	signoff run signoff/valu.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench_valu
 
 # Top synthesis, early sign-off of its netlist, and its placement
 ci-valu:
