@@ -1,19 +1,19 @@
 name,figure,value
 valu,bench_mixed_ops_per_cycle,0.836
 valu,bench_ops_per_cycle,1
-valu,cell_area_um2,3708.42
+valu,cell_area_um2,3740.57
 valu,core_area_um2,83968.7
 valu,die_area_um2,84967.1
-valu,excepted_endpoints,13418
+valu,excepted_endpoints,13403
 valu,exceptions,18
-valu,hold_slack_ns,0.010573
+valu,hold_slack_ns,0.009822
 valu,max_delays_ns,9.6875
 valu,period_ns,0.9375
-valu,power_mw,104.408
-valu,setup_slack_ns,0.009199
-valu,synth_cells,14903
-valu,timed_endpoints,33840
-valu,wire_length_um,985279
+valu,power_mw,107.563
+valu,setup_slack_ns,0.044864
+valu,synth_cells,12900
+valu,timed_endpoints,33827
+valu,wire_length_um,1.02155e+06
 valu_lane,cell_area_um2,2267.66
 valu_lane,core_area_um2,3389.41
 valu_lane,die_area_um2,3448.81
