@@ -97,3 +97,25 @@ routing overflow. A dash means the stage did not produce the figure.
      - 0
      - 3,708 (top logic)
      - Top clock tree and routing
+   * - top, load and export buffers changed, grid from the tile pins, hold repaired on the extracted wires, whole sign-off (FAIL on two stale pending rows alone)
+     - e34d92f
+     - top
+     - GDS, sign-off
+     - +44.9 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 2
+     - 0
+     - 3,741 (top logic)
+     - Top supply grid, last RTL changes and closure
+   * - ``make signoff`` from a clean checkout: tile and top rebuilt, whole sign-off of each (PASS, PASS), own scripts
+     - 836adf9
+     - tile and top
+     - GDS, sign-off
+     - tile +29.0, top +44.9 (sign-off)
+     - 0
+     - tile +8.8, top +9.8 (sign-off)
+     - tile 0, top 2
+     - 0
+     - tile 2,268, top 3,741 (top logic)
+     - Top supply grid, last RTL changes and closure
