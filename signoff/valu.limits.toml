@@ -79,3 +79,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 1.0
+
+# Frozen outline: 367.632 x 231.12 um, from the tiles at 58% starting utilization, channels of at most 10 um and the 1.6:1 aspect
+
+[[goal]]
+figure = "die_area_um2"
+max = 84968.0

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 28,000 cells of one tile
-cells = 56000
+# twice the tile's corrected size of 13,100 cells
+cells = 26200
 
 [limits]
 # the tile's share of the 2% static drop per rail
@@ -25,3 +25,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
+
+# Frozen outline: 66.528 x 51.84 um, from the starting utilization of 58%
+
+[[goal]]
+figure = "die_area_um2"
+max = 3449.0
