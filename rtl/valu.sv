@@ -735,9 +735,22 @@ module valu (
     .response      (response)
   );
 
+`ifndef SYNTHESIS
+  // Hold the checks until the first reset
+  // Runs may start from random register values, which mean nothing before the core domain has been reset.
+  logic core_reset_seen;
+
+  initial core_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   // Check the port handshakes
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (core_reset_seen && !core_reset_n) begin
       assert (!(op_valid && op_ready))
         else $error("operation taken while the core reset is asserted");
       assert (!(ld_valid && ld_ready))
@@ -746,5 +759,18 @@ module valu (
         else $error("export sent while the core reset is asserted");
     end
   end
+
+  // Check the single-port SRAMs
+  always_ff @(posedge core_clk) begin
+    if (core_reset_seen && core_reset_n) begin
+      for (int sram = 0; sram < 8; sram++) begin
+        assert (!(rf_read[sram] && rf_write[sram]))
+          else $error("register SRAM %0d asked to read and write on one edge", sram);
+      end
+      assert (!(ub_read && ub_write))
+        else $error("uniform SRAM asked to read and write on one edge");
+    end
+  end
+`endif
 
 endmodule

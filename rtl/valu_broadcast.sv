@@ -104,14 +104,28 @@ module valu_broadcast (
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks until the first reset
+  // Runs may start from random register values, which mean nothing before the domain has been reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the tile entry
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_seen && reset_n) begin
       assert (!(bc_valid && bc_hold))
         else $error("hold and operation launched in one cycle");
       assert (!(issue && hold_next))
         else $error("issue on the edge after a bank conflict");
     end
   end
+`endif
 
 endmodule

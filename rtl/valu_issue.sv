@@ -509,12 +509,25 @@ module valu_issue (
   assign issue_b_uniform = d_b_uniform;
   assign issue_conflict = d_conflict;
 
+`ifndef SYNTHESIS
+  // Hold the checks until the first reset
+  // Runs may start from random register values, which mean nothing before the domain has been reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the bookings
   for (genvar sram = 0; sram < 8; sram++) begin : g_check
     logic [4:0] bookings;
     assign bookings = {schedule_first[sram], second_read[sram], read_now[sram], load_write[sram], export_read[sram]};
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_seen && reset_n) begin
         assert ((bookings & (bookings - 5'd1)) == 5'd0)
           else $error("two bookings of SRAM %0d at one edge", sram);
       end
@@ -522,7 +535,7 @@ module valu_issue (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_seen && reset_n) begin
       assert (!(issue && schedule_valid[SLOTS]))
         else $error("write slot of an issued operation already taken");
       assert (!(issue && d_b_uniform && ub_write_q))
@@ -531,5 +544,6 @@ module valu_issue (
         else $error("issue and export dispatch at one edge");
     end
   end
+`endif
 
 endmodule

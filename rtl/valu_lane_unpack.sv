@@ -52,7 +52,7 @@ module valu_lane_unpack (
 
       // Classify the term
       term_zero[k] = a_zero | b_zero | ~used;
-      term_negative[k] = a_word[31] ^ b_word[31];
+      term_negative[k] = used & (a_word[31] ^ b_word[31]);
       term_invalid[k] = used & (a_nan | b_nan | (a_infinite & b_zero) | (b_infinite & a_zero));
       term_infinite[k] = used & (a_infinite | b_infinite);
 

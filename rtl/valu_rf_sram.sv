@@ -18,12 +18,4 @@ module valu_rf_sram (
     .rd_out  (read_data)
   );
 
-  // Check the single port
-  always_ff @(posedge clk) begin
-    if (read) begin
-      assert (!write)
-        else $error("register SRAM asked to read and write on one edge");
-    end
-  end
-
 endmodule
