@@ -42,10 +42,13 @@ LOCKUP_CELL  = DLLx1_ASAP7_75t_R
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
 
 # Floorplan and placement
-# The width sets the column pitch, so the height alone follows the utilization.
-CORE_UTILIZATION  ?= 58
-TILE_WIDTH        = 66.528
-PLACE_DENSITY     ?= 0.68
+# The outline is frozen. A netlist whose starting utilization leaves the band stops the floorplan.
+TILE_UTILIZATION_BAND = 57 59
+TILE_WIDTH           = 66.528
+TILE_HEIGHT          = 51.84
+# Placement density at the least that the placer takes for this outline
+# With the sign of an unused term masked, 0.68 left 11 tracks of horizontal overflow on M2 and M4 near the lane edge.
+PLACE_DENSITY     ?= 0.65
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M5
 
@@ -76,7 +79,7 @@ LOG_DIR     = $(RESULTS_DIR)/logs
 
 export DESIGN_NAME NUM_CORES FLOW_HOME VERILOG_FILES SYNTH_PARAMETERS SDC_FILE FLOW_SDC_FILE
 export PLATFORM_DIR LIB_FILES TECH_LEF SC_LEF SC_GDS KLAYOUT_TECH_FILE MAKE_TRACKS SET_RC_TCL RCX_RULES PLACE_SITE TAP_CELL_NAME TIELO_CELL LOCKUP_CELL
-export DONT_USE_CELLS CORE_UTILIZATION TILE_WIDTH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export DONT_USE_CELLS TILE_UTILIZATION_BAND TILE_WIDTH TILE_HEIGHT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export CORNERS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
 export MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN
 export ROUTING_ADJUSTMENT FILL_CELLS
@@ -109,7 +112,7 @@ synth:
 	$(call stage,1_synth,$(VERILOG_FILES) $(SDC_FILES) $(SDC_FILE) tools/synthesis.tcl,$(SYNTH_PARAMETERS) $(LIB_FILES) $(SC_LEF) $(DONT_USE_CELLS),$(RESULTS_DIR)/1_synth.v,$(SYNTH_CMD))
 
 floorplan: synth
-	$(call stage,2_floorplan,$(RESULTS_DIR)/1_synth.v $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(LIB_FILES) $(SC_LEF) $(DONT_USE_CELLS) $(CORE_UTILIZATION) $(TILE_WIDTH) $(TAP_CELL_NAME) $(TIELO_CELL),$(RESULTS_DIR)/2_floorplan.odb,$(PNR_CMD) flow/floorplan.tcl)
+	$(call stage,2_floorplan,$(RESULTS_DIR)/1_synth.v $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(LIB_FILES) $(SC_LEF) $(DONT_USE_CELLS) $(TILE_UTILIZATION_BAND) $(TILE_WIDTH) $(TILE_HEIGHT) $(TAP_CELL_NAME) $(TIELO_CELL),$(RESULTS_DIR)/2_floorplan.odb,$(PNR_CMD) flow/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,3_pdn,$(RESULTS_DIR)/2_floorplan.odb flow/load.tcl flow/pdn.tcl,$(LIB_FILES),$(RESULTS_DIR)/3_pdn.odb,$(PNR_CMD) flow/pdn.tcl)

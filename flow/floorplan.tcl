@@ -21,23 +21,25 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-# Size the outline
-# The width is fixed by the column pitch, and the height follows the area in whole 2.16 um steps (8 rows, 45 M4 tracks), so every copy lands on the same grids.
-# The core stops two rows short of the lane edge, so that the M5 pins there have room to turn before the M5 straps begin, and one row short of the north edge, so that the last rail and the strap ends stay inside the outline.
+# Take the frozen outline
+# The outline is fixed by the specification, so a netlist change can't move the top's die. The core stops two rows short of the lane edge, so that the M5 pins there have room to turn before the M5 straps begin, and one row short of the north edge, so that the last rail and the strap ends stay inside the outline.
 # It also stops one site short of the west and east edges, because rails that reach the outline become supply pins on M2.
 set lane_margin 0.54
 set north_margin 0.27
 set side_margin 0.054
-set height_step 2.16
 set width $::env(TILE_WIDTH)
+set height $::env(TILE_HEIGHT)
 set core_width [expr {$width - 2 * $side_margin}]
-set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set height [expr {$core_area / $core_width + $lane_margin + $north_margin}]
-set height [format %.3f [expr {round($height / $height_step) * $height_step}]]
 set core_top [expr {$height - $north_margin}]
 set utilization [expr {100.0 * $cell_area / ($core_width * ($core_top - $lane_margin))}]
 puts [format "Floorplan: cells %d, area %.1f um2, outline %s x %s um, starting utilization %.1f%%" \
   [llength [$block getInsts]] $cell_area $width $height $utilization]
+
+# Stop on a netlist that no longer fits the outline
+lassign $::env(TILE_UTILIZATION_BAND) least_utilization most_utilization
+if {$utilization < $least_utilization || $utilization > $most_utilization} {
+  error [format "Floorplan: starting utilization %.1f%% is outside %s to %s%% in the frozen outline" $utilization $least_utilization $most_utilization]
+}
 
 # Record the starting utilization
 set channel [open $::env(REPORTS_DIR)/2_floorplan.rpt w]

@@ -34,6 +34,13 @@ VALU_DONT_USE       = $(filter-out DFFASRHQNx1_ASAP7*,$(DONT_USE_CELLS))
 VALU_SYNTH_DONT_USE = $(VALU_DONT_USE) SDF*
 
 # Floorplan, grid and placement
+# The die is frozen at the specification's outline.
+VALU_DIE_WIDTH  = 367.632
+VALU_DIE_HEIGHT = 231.12
+# Channel between the east pair's SRAMs, in um
+# At 10 um, as in the other pairs, global routing left up to 5 tracks of
+# vertical overflow there; 13 and 17 um left one track at the SRAM's edge.
+VALU_EAST_PAIR_CHANNEL ?= 15.0
 # The spine's rows are about a tenth full, so a low target density spreads
 # the cells, which left less overflow at the SRAM pin edges than 0.55 did.
 VALU_PLACE_DENSITY ?= 0.40
@@ -51,10 +58,7 @@ VALU_SETUP_MARGIN    ?= 15
 # Hold margin of the repair on the extracted wires
 VALU_ECO_HOLD_MARGIN ?= 5
 # Overflow allowed after repair on the global routes, in tracks
-# The specification asks for none. The routes after repair keep one track of
-# overflow in each of two gcells of the east pair's channel, which the
-# detailed router clears; this stays an open item. Any more stops the stage.
-VALU_OVERFLOW_TRACKS ?= 2
+VALU_OVERFLOW_TRACKS ?= 0
 VALU_FILL_CELLS  = $(FILL_CELLS)
 
 # Outputs
@@ -67,7 +71,7 @@ VALU_ENV = env NUM_CORES=$(VALU_THREADS) CORNER_ROLE=slow \
   VALU_VERILOG='$(VALU_VERILOG)' VALU_SDC=$(VALU_SDC) VALU_FLOW_SDC=$(VALU_FLOW_SDC) VALU_DONT_USE='$(VALU_DONT_USE)' \
   VALU_MACRO_LEF='$(SRAM_LEF) $(LANE_LEF)' VALU_MACRO_LIB='$(SRAM_LIB) $(LANE_LIB_SS)' \
   VALU_SLOW_LIBS='$(VALU_LIBS_SS) $(SRAM_LIB) $(LANE_LIB_SS)' VALU_FAST_LIBS='$(VALU_LIBS_FF) $(SRAM_LIB) $(LANE_LIB_FF)' \
-  VALU_PLACE_DENSITY=$(VALU_PLACE_DENSITY) VALU_CHANNEL_DENSITY=$(VALU_CHANNEL_DENSITY) VALU_EAST_DENSITY=$(VALU_EAST_DENSITY) VALU_HOLD_MARGIN=$(VALU_HOLD_MARGIN) VALU_SETUP_MARGIN=$(VALU_SETUP_MARGIN) VALU_ECO_HOLD_MARGIN=$(VALU_ECO_HOLD_MARGIN) VALU_OVERFLOW_TRACKS=$(VALU_OVERFLOW_TRACKS) VALU_FILL_CELLS='$(VALU_FILL_CELLS)' \
+  VALU_DIE_WIDTH=$(VALU_DIE_WIDTH) VALU_DIE_HEIGHT=$(VALU_DIE_HEIGHT) VALU_EAST_PAIR_CHANNEL=$(VALU_EAST_PAIR_CHANNEL) VALU_PLACE_DENSITY=$(VALU_PLACE_DENSITY) VALU_CHANNEL_DENSITY=$(VALU_CHANNEL_DENSITY) VALU_EAST_DENSITY=$(VALU_EAST_DENSITY) VALU_HOLD_MARGIN=$(VALU_HOLD_MARGIN) VALU_SETUP_MARGIN=$(VALU_SETUP_MARGIN) VALU_ECO_HOLD_MARGIN=$(VALU_ECO_HOLD_MARGIN) VALU_OVERFLOW_TRACKS=$(VALU_OVERFLOW_TRACKS) VALU_FILL_CELLS='$(VALU_FILL_CELLS)' \
   VALU_LAYOUT_SETTINGS=$(VALU_LAYOUT_SETTINGS)
 
 # Both corners from the clock tree on
@@ -115,7 +119,7 @@ valu-synth: valu-views
 	$(call valu_stage,1_synth,$(VALU_VERILOG) $(VALU_SDC_FILES) $(LANE_LIB_SS) tools/synth_valu.tcl,$(LIB_FILES) $(SRAM_LIB) $(VALU_SYNTH_DONT_USE),$(VALU_RESULTS)/1_synth.v,$(VALU_ENV) VALU_DONT_USE='$(VALU_SYNTH_DONT_USE)' $(SYNTH_VALU_CMD))
 
 valu-floorplan: valu-synth
-	$(call valu_stage,2_floorplan,$(VALU_RESULTS)/1_synth.v $(VALU_LAYOUT_FILES) $(LANE_LEF) flow/valu/floorplan.tcl flow/valu/scan_swap.tcl,$(LIB_FILES) $(SRAM_LEF),$(VALU_RESULTS)/2_floorplan.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/floorplan.tcl)
+	$(call valu_stage,2_floorplan,$(VALU_RESULTS)/1_synth.v $(VALU_LAYOUT_FILES) $(LANE_LEF) flow/valu/floorplan.tcl flow/valu/scan_swap.tcl,$(LIB_FILES) $(SRAM_LEF) $(VALU_DIE_WIDTH) $(VALU_DIE_HEIGHT) $(VALU_EAST_PAIR_CHANNEL),$(VALU_RESULTS)/2_floorplan.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/floorplan.tcl)
 
 valu-pdn: valu-floorplan
 	$(call valu_stage,3_pdn,$(VALU_RESULTS)/2_floorplan.odb flow/valu/load.tcl flow/valu/pdn.tcl flow/valu/check_m7.tcl,,$(VALU_RESULTS)/3_pdn.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/pdn.tcl)

@@ -71,6 +71,7 @@ set channel [down 10.0 0.432]
 set pair_channel [up 10.0 0.432]
 set port_band [up 4.32 0.432]
 set east_strip [up 15.0 0.432]
+set least_east_strip 8.0
 set least_west_strip [up 10.0 0.432]
 set least_pair_gap [up 4.32 0.432]
 set halo 2.0
@@ -84,15 +85,27 @@ set first_pair_left [up [um [expr {$port_band + $uniform_width + $pair_channel}]
 set centre [expr {max($first_pair_left + $pair_width / 2 + 3 * $pair_pitch / 2, $least_west_strip + $tile_width / 2 + 3 * $tile_pitch / 2)}]
 set first_tile_left [up [um [expr {$centre - 3 * $tile_pitch / 2 - $tile_width / 2}]] 0.432]
 set centre [expr {$first_tile_left + $tile_width / 2 + 3 * $tile_pitch / 2}]
-set die_width [up [um [expr {max($centre + 3 * $tile_pitch / 2 + $tile_width / 2, $centre + 3 * $pair_pitch / 2 + $pair_width / 2) + $east_strip}]] 0.432]
+set least_die_width [up [um [expr {max($centre + 3 * $tile_pitch / 2 + $tile_width / 2, $centre + 3 * $pair_pitch / 2 + $pair_width / 2) + $east_strip}]] 0.432]
+
+# Take the frozen outline
+# The die is fixed by the specification, which derives it from the tile outline, the channels and the aspect. Stop if the columns need more.
+set die_width [expr {round($::env(VALU_DIE_WIDTH) * $dbu)}]
+set die_height [expr {round($::env(VALU_DIE_HEIGHT) * $dbu)}]
+if {$least_die_width > $die_width} {
+  error "Floorplan: the columns need [um $least_die_width] um, more than the frozen width of [um $die_width] um"
+}
 
 # Rows and spine
-# The outline aims at 1.6:1. The lower row is flipped (MX), so its origin is 24 nm above the M4 grid and its pins, mirrored, land on the top's tracks. The upper row's origin is on the 2.16 um grid, shared by rows and M4 tracks.
+# The lower row is flipped (MX), so its origin is 24 nm above the M4 grid and its pins, mirrored, land on the top's tracks. The upper row's origin is on the 2.16 um grid, shared by rows and M4 tracks.
 set lower_row_y 24
 set least_spine [expr {max($uniform_height, $register_height) + round(4 * $halo * $dbu)}]
-set spine [expr {max(round($die_width / 1.6) - 2 * $tile_height, $least_spine)}]
-set upper_row_y [up [um [expr {$lower_row_y + $tile_height + $spine}]] 2.16]
-set die_height [expr {$upper_row_y + $tile_height}]
+set upper_row_y [expr {$die_height - $tile_height}]
+if {$upper_row_y % round(2.16 * $dbu)} {
+  error "Floorplan: the upper row at [um $upper_row_y] um is off the 2.16 um grid"
+}
+if {$upper_row_y - $lower_row_y - $tile_height < $least_spine} {
+  error "Floorplan: the spine is less than the [um $least_spine] um that the SRAMs and their halos need"
+}
 set spine_bottom [expr {$lower_row_y + $tile_height}]
 set spine_top $upper_row_y
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
@@ -134,9 +147,15 @@ dict for {lane tile} $tiles {
 # Place the register SRAM pairs
 # Component k takes the column of tiles k and k+4. Bank 0 stands west at MY and bank 1 east at R0, so their pin edges face each other across the pair's channel.
 set pair_y [up [um [expr {$spine_middle - $register_height / 2}]] 2.16]
+# The east pair's channel is wider: its facing pins meet the export multiplexers and the nets that cross the spine to the east strip.
+set east_pair_channel [up $::env(VALU_EAST_PAIR_CHANNEL) 0.432]
 dict for {component banks} $register_srams {
   set pair_left [down [um [expr {$centre + ($component - 1.5) * $pair_pitch - $pair_width / 2}]] 0.432]
-  set east_left [up [um [expr {$pair_left + $register_width + $pair_channel}]] 0.432]
+  set facing_channel [expr {$component == 3 ? $east_pair_channel : $pair_channel}]
+  set east_left [up [um [expr {$pair_left + $register_width + $facing_channel}]] 0.432]
+  if {$east_left + $register_width > $die_width - round($least_east_strip * $dbu)} {
+    error "Floorplan: the east pair's channel of [um $facing_channel] um leaves less than $least_east_strip um of east strip"
+  }
   place_macro -macro_name [[dict get $banks 0] getName] -location [list [um $pair_left] [um $pair_y]] -orientation MY -exact
   place_macro -macro_name [[dict get $banks 1] getName] -location [list [um $east_left] [um $pair_y]] -orientation R0 -exact
 }

@@ -25,6 +25,7 @@ puts "check: reading $::env(CHECK_DEF)"
 # Set the specification's targets
 set utilization_target 58
 set tile_width 66.528
+set tile_height 51.84
 set height_step 2.16
 set width_step 0.432
 set track_offset 0.012
@@ -35,9 +36,10 @@ set chain_target 4
 proc to_dbu {microns} { expr {round($microns * $::dbu)} }
 
 # Check the flow settings
-result [expr {$::env(CORE_UTILIZATION) == $utilization_target}] "CORE_UTILIZATION is $utilization_target" "($::env(CORE_UTILIZATION))"
+result [expr {[lsort -real $::env(TILE_UTILIZATION_BAND)] eq $::env(TILE_UTILIZATION_BAND) && abs([lindex $::env(TILE_UTILIZATION_BAND) 0] - $utilization_target) <= 1.0 && abs([lindex $::env(TILE_UTILIZATION_BAND) 1] - $utilization_target) <= 1.0}] "TILE_UTILIZATION_BAND lies within one point of $utilization_target%" "($::env(TILE_UTILIZATION_BAND))"
 result [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] "MAX_ROUTING_LAYER is $top_layer" "($::env(MAX_ROUTING_LAYER))"
 result [expr {[to_dbu $::env(TILE_WIDTH)] == [to_dbu $tile_width]}] "TILE_WIDTH is $tile_width um" "($::env(TILE_WIDTH))"
+result [expr {[to_dbu $::env(TILE_HEIGHT)] == [to_dbu $tile_height]}] "TILE_HEIGHT is $tile_height um" "($::env(TILE_HEIGHT))"
 
 # Check the outline
 set die [$block getDieArea]
@@ -46,6 +48,7 @@ set height [$die dy]
 puts [format "check: outline %.3f x %.3f um" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
 result [expr {[$die xMin] == 0 && [$die yMin] == 0}] "outline starts at the origin"
 result [expr {$width == [to_dbu $tile_width]}] "width is $tile_width um"
+result [expr {$height == [to_dbu $tile_height]}] "height is $tile_height um"
 result [expr {$width % [to_dbu $width_step] == 0}] "width is a multiple of $width_step um"
 result [expr {$height % [to_dbu $height_step] == 0}] "height is a multiple of $height_step um"
 

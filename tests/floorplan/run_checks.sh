@@ -65,6 +65,7 @@ expect_failure pin_moved "bc_out_valid at the offset of bc_in_valid" "$work/pin_
 expect_failure chain_open "no scan flop with a tied or open scan input" "$work/chain_open.def"
 expect_failure m6_wire "no wire, strap or via above M5" "$work/m6_wire.def"
 expect_failure routing_layer "MAX_ROUTING_LAYER is M5" "$placed" MAX_ROUTING_LAYER=M6
+expect_failure tile_height "TILE_HEIGHT is 51.84 um" "$placed" TILE_HEIGHT=54.0
 
 if [ "$status" -eq 0 ]; then
     echo "floorplan check: all runs as expected"
