@@ -679,9 +679,19 @@ its paths to the scan flops and clock gates are timed.
 The top's tree is balanced at the registers of both levels. Each tile's own
 insertion delay, from its timing model, is counted at its clock pin, so the
 tile clock pins are reached earlier than the top's registers by that delay.
-Skew is at most 100 ps across the registers of both levels, and the mean
-insertion delay from ``core_clk`` to the registers is 595 ps, within 50 ps
-(half the skew limit) at SS.
+Skew is at most 100 ps across the registers of both levels.
+
+The insertion delay target of 595 ps is the mean ``core_clk`` arrival, from
+the block's ``core_clk`` pin, at the port registers (every register with a
+path to or from a port of the block), with propagated clocks on the
+extracted wires at SS. It may lie within 50 ps of 595 ps, half the skew
+limit. This mean is the figure that the port budgets count from and that the
+block's timing model gives the parent, whose tree is balanced against it.
+The mean over all registers is not used, because four fifths of them are
+tile registers that never meet a port, and the latest single leaves (the
+SRAM clock pins) are held by the skew limit. At FF the same mean is
+reported, not judged. ``make flat-timing`` reports the mean, minimum and
+maximum over the registers of both levels at SS and at FF.
 
 The SRAM views are typical only. The constraints scale their arcs at each
 corner by the kit's own ratio for standard cells, 1.45 at SS and 0.75 at FF,
@@ -726,18 +736,19 @@ and one column of two tiles shares the SRAM pair below it.
    * - tile
      - 66.528 x 51.84 um
      - the width makes the column pitch, tile and channel, 76.464 um; the
-       height gives 58% starting utilization for
-       13,100 cells; height a multiple of 2.16 um (eight rows of 0.27 um and
-       45 M4 tracks of 0.048 um), width a multiple of 0.432 um (sites of
+       height gave 58% starting utilization for the 13,100 cells of the
+       first netlists; height a multiple of 2.16 um (eight rows of 0.27 um
+       and 45 M4 tracks of 0.048 um), width a multiple of 0.432 um (sites of
        0.054 um and M5 tracks of 0.048 um)
    * - channel between tiles
      - 9.936 um (at most 10 um)
      - facing pins of neighbors joined across it on one M4 track
    * - SRAM pair
-     - 76.9 x 46.8 um
+     - 76.9 x 46.8 um, east pair 81.6 x 46.8 um
      - two ``fakeram7_64x256`` (33.25 x 46.8 um) at MY and R0 with their
-       pin edges facing across a channel of 10.4 um; the pairs stand 81.216
-       um apart, a little wider than the tile columns
+       pin edges facing across a channel of 10.4 um, 15.1 um in the east
+       pair; the pairs stand 81.216 um apart, a little wider than the tile
+       columns
    * - spine
      - 127.416 um
      - one SRAM height and rows of top logic above and below the pairs; the
@@ -749,12 +760,27 @@ and one column of two tiles shares the SRAM pair below it.
        issue logic, the uniform SRAM (16.72 x 84 um, pins facing east) and
        the broadcast launch registers
    * - east strip
-     - 27.648 um
+     - 27.648 um, 10.8 um beside the east pair
      - export buffer and export port registers
    * - die
      - 367.632 x 231.12 um
      - 44.064 + 4 x 66.528 + 3 x 9.936 + 27.648 um wide, set by the SRAM
        pairs; two tile rows and the spine high, at 1.59:1
+
+The outline is frozen at these figures, and the flow takes the tile's
+outline and the die as stated sizes, so a netlist change can't move them.
+The tile's floorplan stops on a netlist whose starting utilization falls
+outside 57 to 59%, within one point of the 58% target. The top's floorplan
+stops if the tile columns or the SRAM pairs need more width than the die
+gives, or if the spine can't hold an SRAM and its halos.
+
+The east pair's channel is 15.1 um wide, against 10.4 um in the other
+pairs. Besides the pin escape of its two SRAMs (about 520 pins each on the
+facing edges), it holds the export bank mux of the ``w`` component and is
+crossed by the export data of the other three components on its way to the
+east strip. At 10.4 um global routing left up to five tracks of vertical
+overflow at the SRAMs' pin edges there. The wider channel takes the width
+from the east strip, whose rows beside the pair are about a sixth full.
 
 The four register SRAM pairs stand in the spine, one pair (banks 0 and 1 of
 one component) under each tile column, x under the first column and w under

@@ -186,3 +186,11 @@ scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizers are no scan flops and have no bypass, so shift sees the same reset paths as functional mode"
+
+# Insertion delay
+# The mean clock arrival at the port registers, at SS, may lie within 50 ps of the specification's 595 ps.
+
+[[goal]]
+figure = "clock_latency_ns"
+min = 0.545
+max = 0.645
