@@ -1,4 +1,4 @@
-# Broken copies of a top layout
+# Broken copies of a layout
 
 set check break
 source [file join [file dirname [info script]] layout.tcl]
@@ -26,6 +26,22 @@ switch -- [lindex $change 0] {
     foreach name [lrange $change 1 end-2] {
       move $name {*}[lrange $change end-1 end]
     }
+  }
+  die {
+    # Widen and heighten the die by a step in nm, as: die DX DY
+    lassign [lrange $change 1 end] dx dy
+    set die [$block getDieArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $dx}] [expr {[$die yMax] + $dy}]]
+    puts "$check: die of [$block getName] grown by $dx, $dy nm"
+  }
+  tile_abstract {
+    # Resize the tile master by a step in nm, as: tile_abstract DX DY
+    lassign [lrange $change 1 end] dx dy
+    set master [[ord::get_db] findMaster valu_lane]
+    if {$master eq "NULL"} { error "no valu_lane master" }
+    $master setWidth [expr {[$master getWidth] + $dx}]
+    $master setHeight [expr {[$master getHeight] + $dy}]
+    puts "$check: valu_lane abstract grown by $dx, $dy nm"
   }
   m7_wire {
     # Route a new signal net over a free track, x = 0.144 + 0.192k um

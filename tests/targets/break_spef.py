@@ -9,22 +9,39 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--net", required=True)
+    choice = parser.add_mutually_exclusive_group(required=True)
+    choice.add_argument("--net")
+    choice.add_argument("--heaviest", metavar="PREFIX", help="the net of largest total capacitance whose name starts with PREFIX")
     parser.add_argument("--factor", type=float, default=20.0)
     arguments = parser.parse_args()
 
     with open(arguments.source) as source:
         lines = source.readlines()
 
-    # Find the net's index in the name map, if the file has one
-    key = arguments.net
+    # Read the name map, if the file has one
+    names = {}
     for line in lines:
         words = line.split()
-        if len(words) == 2 and words[0].startswith("*") and words[1] == arguments.net:
-            key = words[0]
-            break
         if line.startswith("*D_NET"):
             break
+        if len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
+            names[words[0]] = words[1]
+
+    # Pick the heaviest net of the prefix
+    if arguments.heaviest:
+        totals = []
+        for line in lines:
+            if line.startswith("*D_NET"):
+                words = line.split()
+                name = names.get(words[1], words[1])
+                if name.startswith(arguments.heaviest):
+                    totals.append((float(words[2]), name))
+        if not totals:
+            sys.exit(f"break_spef: no net starting with {arguments.heaviest} in {arguments.source}")
+        arguments.net = max(totals)[1]
+
+    # Find the net's index in the name map
+    key = next((index for index, name in names.items() if name == arguments.net), arguments.net)
 
     # Scale the total, every capacitance and every resistance of its section
     inside = False

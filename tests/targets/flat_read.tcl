@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] layout.tcl]
 
 set top $::env(FLAT_TOP)
+set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set reports $::env(FLAT_REPORTS)
 file mkdir $reports
@@ -18,8 +19,8 @@ need $::env(FLAT_SPEF) "parasitics of $top"
 if {[info exists ::env(FLAT_BLOCK_SPEF)] && $::env(FLAT_BLOCK_SPEF) ne ""} {
   need $::env(FLAT_BLOCK_SPEF) "parasitics of $::env(FLAT_BLOCK)"
 }
-need $::env(FLAT_SDC) "constraints"
-puts "$check: $top at the $corner corner"
+need $::env(FLAT_SDC) "constraints of the $mode mode"
+puts "$check: $top in the $mode mode at the $corner corner"
 
 # Read one corner's libraries
 foreach lib $::env(FLAT_LIBS) {
@@ -52,6 +53,14 @@ foreach line [split [string trim $annotation] \n] {
   puts "$check: parasitics: [string trim $line]"
 }
 
+# Take the port reference from the top's own registers
+# The constraints source the sign-off helper, whose at_mean_arrival would count the tile registers in a flat read.
+# After every file sourced while they are read, at_mean_arrival is pointed at port_reference again.
+source [file join [file dirname [info script]] port_reference.tcl]
+proc take_port_reference {args} {
+  interp alias {} ::at_mean_arrival {} ::port_reference
+}
+
 # Read the constraints with the clock tree built
 # The SDC takes its SRAM scaling from CORNER_ROLE, or from SIGNOFF_ROLE where that is set, so the corner of this session replaces both.
 # Every clock-path slew limit that it sets is kept for the clock check.
@@ -66,6 +75,25 @@ proc ::set_max_transition {args} {
   }
   uplevel 1 [list ::plain_set_max_transition {*}$args]
 }
+trace add execution ::source leave take_port_reference
 read_sdc $::env(FLAT_SDC)
+trace remove execution ::source leave take_port_reference
 rename ::set_max_transition {}
 rename ::plain_set_max_transition ::set_max_transition
+
+# Check that every clock got its reference from a register of the top
+if {$reference_scope eq "all"} {
+  puts "$check: port reference over every register, the blocks' too (FLAT_REFERENCE=all)"
+} elseif {$reference_scope ne "top"} {
+  result 0 "port reference scope top or all" "(FLAT_REFERENCE=$reference_scope)"
+}
+foreach clock_name $::env(FLAT_CLOCKS) {
+  if {![dict exists $port_references $clock_name]} {
+    result 0 "port reference of $clock_name" "(the constraints took none from the registers)"
+    continue
+  }
+  set reference [dict get $port_references $clock_name]
+  puts [format "%s: port reference of %s: mean %.1f ps over %d registers (%.1f to %.1f ps), pin %s at %.1f ps" $check $clock_name \
+    {*}[lmap key {mean count min max pin arrival} { dict get $reference $key }]]
+  result [expr {![in_block [dict get $reference pin]]}] "port reference of $clock_name at a register of $top"
+}

@@ -3,9 +3,13 @@
 set check "flat timing"
 source [file join [file dirname [info script]] flat_read.tcl]
 
-set report $reports/flat_timing_$corner.rpt
+set report $reports/flat_timing_${mode}_$corner.rpt
 set channel [open $report w]
-puts $channel "Flat timing of $top at the $corner corner"
+puts $channel "Flat timing of $top in the $mode mode at the $corner corner"
+dict for {clock_name reference} $port_references {
+  puts $channel [format "Port reference of %s: %s at %.1f ps, mean %.1f ps over %d registers" $clock_name \
+    {*}[lmap key {pin arrival mean count} { dict get $reference $key }]]
+}
 close $channel
 
 # Get the worst slack and its path of a set of path ends, as {slack start end}
@@ -83,12 +87,86 @@ foreach {label instances pattern} $groups {
   }
   result $timed $line
 }
+
+# Get the clock edge that launches the worst path through some pins
+proc launch_edge {pins side} {
+  with_output_to_variable text { report_checks -through $pins -path_delay $side -format full }
+  if {[regexp {clock \S+ \((rise|fall) edge\)} $text -> edge]} { return $edge }
+  return none
+}
+
+# Get the tile instance that holds a cell or pin, if any
+proc tile_of {name} {
+  if {[regexp {^([^/]+)/} $name -> tile] && $tile in $::block_instances} { return $tile }
+  return ""
+}
+
+# Follow every scan chain through its lockup latch
+# A tile chain ends in a latch that is open while the clock is low, so it launches at the falling edge and
+# leaves the next tile's first flop half a period of hold margin. Each latch must be fed from its own tile
+# and feed the next tile of its row, or a scan output after the last tile, with setup and hold timed.
+set latches [lsort -dictionary [lmap cell [all_registers -level_sensitive] { get_full_name $cell }]]
+result [expr {[llength $latches] == $::env(FLAT_LOCKUP_COUNT)}] "$::env(FLAT_LOCKUP_COUNT) lockup latches found" "([llength $latches])"
+set crossings {}
+set wrong {}
+set channel [open $report a]
+puts $channel "\nLockup latches: setup and hold slack in ps, into the latch and out of it"
+foreach latch $latches {
+  set tile [tile_of $latch]
+  set next_tile ""
+  if {[regexp {^u_lane(\d)$} $tile -> lane] && $lane % 4 != 3} { set next_tile u_lane[expr {$lane + 1}] }
+  set data_pin [get_pins $latch/D]
+  set out_pin [get_pins $latch/Q]
+  set line [list $latch]
+  foreach {side label} {max setup min hold} {
+    set into [lindex [find_timing_paths -to $data_pin -path_delay $side] 0]
+    set out [lindex [find_timing_paths -through $out_pin -path_delay $side] 0]
+    if {$into eq "" || $out eq ""} {
+      lappend wrong "$latch: no $label path"
+      continue
+    }
+    set source [get_full_name [get_property $into startpoint]]
+    set target [get_full_name [get_property $out endpoint]]
+    set launch [get_full_name [get_property $out startpoint]]
+    set into_slack [get_property $into slack]
+    set out_slack [get_property $out slack]
+    if {[tile_of $source] ne $tile || ![string match */* $source]} { lappend wrong "$latch fed from $source" }
+    if {[string first $latch/ $launch] != 0} { lappend wrong "$latch passes $launch through" }
+    if {$next_tile ne "" && [tile_of $target] ne $next_tile} { lappend wrong "$latch feeds $target, not $next_tile" }
+    if {$next_tile eq "" && ![regexp {^scan_out\[\d+\]$} $target]} { lappend wrong "$latch feeds $target, not a scan output" }
+    set edge [launch_edge $out_pin $side]
+    if {$edge ne "fall"} { lappend wrong "$latch launches at the $edge edge for $label" }
+    dict set crossings $latch $label [list $out_slack $target $into_slack $source]
+    lappend line [format "%s in %.1f out %.1f -> %s" $label $into_slack $out_slack $target]
+  }
+  puts $channel [join $line "  "]
+}
+close $channel
+set wrong [lsort -unique $wrong]
+result [expr {![llength $wrong]}] "every lockup latch timed from its own tile into the next tile or a scan output, launched at the falling edge" \
+  "([llength $wrong]: [lrange $wrong 0 4])"
+
+# Print the tightest crossings into a tile and out of the block, by the lower slack of the two sides
+foreach label {setup hold} {
+  set rows [lmap latch [dict keys $crossings] {
+    if {![dict exists $crossings $latch $label]} continue
+    lassign [dict get $crossings $latch $label] out_slack target into_slack source
+    list [expr {min($out_slack, $into_slack)}] $latch $out_slack $target $into_slack $source [string match */* $target]
+  }]
+  foreach inward {1 0} {
+    foreach row [lrange [lsort -real -index 0 [lsearch -all -inline -index 6 $rows $inward]] 0 1] {
+      lassign $row least latch out_slack target into_slack source
+      puts [format "%s: lockup %-5s %s -> %s -> %s, in %.1f ps, out %.1f ps" $check $label $source $latch $target $into_slack $out_slack]
+    }
+  }
+}
+
 puts "$check: paths written to $report"
 
 # Judge setup and hold over the whole design
 lassign [dict get $totals setup] wns tns
-result [expr {$wns >= 0}] "setup met at $corner" [format "(WNS %.1f ps, TNS %.1f ps)" $wns $tns]
+result [expr {$wns >= 0}] "setup met in $mode at $corner" [format "(WNS %.1f ps, TNS %.1f ps)" $wns $tns]
 lassign [dict get $totals hold] wns tns
-result [expr {$wns >= 0}] "hold met at $corner" [format "(WNS %.1f ps, TNS %.1f ps)" $wns $tns]
+result [expr {$wns >= 0}] "hold met in $mode at $corner" [format "(WNS %.1f ps, TNS %.1f ps)" $wns $tns]
 
 finish

@@ -8,6 +8,10 @@ failed=()
 
 case ${1:-layout} in
     layout)
+        echo "targets: frozen outline of the tile floorplan"
+        outline_check "$logs/outline_lane.log" "$LANE_FLOORPLAN" || failed+=(outline_lane)
+        echo "targets: frozen outline of the latest top"
+        outline_check "$logs/outline_valu.log" "$VALU_LATEST" || failed+=(outline_valu)
         echo "targets: tile starting utilization"
         utilization_check "$logs/utilization.log" "$LANE_FLOORPLAN" "$LANE_REPORT" || failed+=(utilization)
         echo "targets: channels between tiles"
@@ -20,12 +24,17 @@ case ${1:-layout} in
         pins_check "$logs/pins.log" "$VALU_PLACED" || failed+=(pins)
         ;;
     flat)
+        rm -f "$work"/flat_valu/insertion_delay_*.rpt
         for corner in slow fast; do
-            echo "targets: flat timing at $corner"
-            flat_valu timing "$corner" "$logs/flat_timing_$corner.log" || failed+=("flat_timing_$corner")
+            for mode in func shift; do
+                echo "targets: flat timing in $mode at $corner"
+                flat_valu timing "$mode" "$corner" "$logs/flat_timing_${mode}_$corner.log" || failed+=("flat_timing_${mode}_$corner")
+            done
             echo "targets: clock arrival at $corner"
-            flat_valu clock "$corner" "$logs/clock_$corner.log" || failed+=("clock_$corner")
+            flat_valu clock func "$corner" "$logs/clock_$corner.log" || failed+=("clock_$corner")
         done
+        echo "targets: insertion delay"
+        insertion_report "$work/flat_valu" "$work/insertion_delay.rpt" || failed+=(insertion_delay)
         ;;
     *)
         echo "targets: unknown set $1"

@@ -1,0 +1,50 @@
+# Port reference of a flat read
+
+set port_references {}
+set reference_scope top
+if {[info exists ::env(FLAT_REFERENCE)] && $::env(FLAT_REFERENCE) ne ""} { set reference_scope $::env(FLAT_REFERENCE) }
+
+# Get a clock pin's arrival after the clock's rising edge, midway between its early and late values
+proc arrival {pin rise} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} { return {} }
+  expr {($early + $late) / 2.0 - $rise}
+}
+
+# Tell whether a cell lies inside one of the block instances
+proc in_block {cell_name} {
+  expr {[regexp {^([^/]+)/} $cell_name -> instance] && $instance in $::block_instances}
+}
+
+# Give the reference words of at_mean_arrival from the top's own rising-edge registers
+# The registers inside the block instances are left out with the SRAMs and clock gates, as the top-level sign-off
+# sees blocks and SRAMs as macros. FLAT_REFERENCE=all counts the block registers too, for the broken-input run only.
+proc port_reference {clock_name} {
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual] && ![$clock is_propagated]} { set_propagated_clock $clock }
+  }
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock_name] 0] waveform] 0]]
+
+  # Measure the sinks of the clock
+  set times {}
+  foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    if {[get_property $cell is_macro] || [string match fakeram* [get_property $cell ref_name]]} continue
+    if {$::reference_scope ne "all" && [in_block $cell_name]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    set time [arrival $pin $rise]
+    if {$time ne ""} { lappend times [list $time [get_full_name $pin] $pin] }
+  }
+  if {![llength $times]} { return [list -clock $clock_name] }
+
+  # Take the register nearest the mean, the first by name where two are equally near
+  set values [lmap entry $times { lindex $entry 0 }]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set ranked [lmap entry $times { list [expr {abs([lindex $entry 0] - $mean)}] {*}$entry }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 2 $ranked]] 0] offset time pin_name pin
+  dict set ::port_references $clock_name [dict create mean $mean count [llength $values] \
+    min [tcl::mathfunc::min {*}$values] max [tcl::mathfunc::max {*}$values] pin $pin_name arrival $time]
+  list -clock $clock_name -reference_pin $pin
+}
