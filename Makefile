@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/equiv_lane.mk
 include tests/netlist.mk
 include flow/valu.mk
+include flow/handoff.mk
 include tests/targets/targets.mk
 
 # Design

@@ -4,7 +4,7 @@
 # It runs outside CI, one whole sign-off at a time.
 
 SIGNOFF_JOBS ?= 4
-SIGNOFF_STEPS = lane-views signoff-lane valu-final valu-image-route valu-handoff signoff-valu \
+SIGNOFF_STEPS = lane-views signoff-lane valu-final valu-image-route signoff-valu handoff handoff-check \
   targets flat-timing scan-sim scan-sim-valu xprop-sim
 
 .PHONY: signoff signoff-lane signoff-valu

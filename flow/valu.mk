@@ -170,26 +170,3 @@ valu-clean:
 valu-run:
 	$(VALU_CORNERS_ENV) $(PNR_CMD) $(SCRIPT)
 
-# Hand-off views of the top
-# GDS, abstract, timing models at SS and FF, netlist, parasitics and the
-# constraints of both modes. Each model and each mode's constraints come from a
-# session of its own; the constraints are written at the slow corner's role,
-# which sets the SRAM derates.
-VALU_HANDOFF = $(VALU_RESULTS)/handoff
-VALU_VIEW_FILES = $(VALU_RESULTS)/8_final.odb $(VALU_RESULTS)/8_final.spef $(VALU_SDC_FILES) flow/valu/views.tcl
-VALU_VIEW_ENV = env NUM_CORES=$(VALU_THREADS) VALU_RESULTS=$(VALU_RESULTS) HANDOFF_DIR=$(VALU_HANDOFF)
-
-.PHONY: valu-handoff
-valu-handoff: valu-final
-	@mkdir -p $(VALU_HANDOFF)/model_sdc
-	@grep -v set_driving_cell constraints/valu_func.sdc > $(VALU_HANDOFF)/model_sdc/valu_func.sdc
-	$(call valu_stage,9_model_SS,$(VALU_VIEW_FILES),$(VALU_LIBS_SS) $(SRAM_LIB) $(LANE_LIB_SS),$(VALU_HANDOFF)/valu_SS.lib,$(VALU_VIEW_ENV) CORNER_ROLE=slow VIEW_KIND=model VIEW_CORNER=SS VIEW_LIB_FILES='$(VALU_LIBS_SS) $(SRAM_LIB) $(LANE_LIB_SS)' $(PNR_CMD) flow/valu/views.tcl)
-	$(call valu_stage,9_model_FF,$(VALU_VIEW_FILES),$(VALU_LIBS_FF) $(SRAM_LIB) $(LANE_LIB_FF),$(VALU_HANDOFF)/valu_FF.lib,$(VALU_VIEW_ENV) CORNER_ROLE=fast VIEW_KIND=model VIEW_CORNER=FF VIEW_LIB_FILES='$(VALU_LIBS_FF) $(SRAM_LIB) $(LANE_LIB_FF)' $(PNR_CMD) flow/valu/views.tcl)
-	$(call valu_stage,9_sdc_func,$(VALU_VIEW_FILES),$(VALU_LIBS_SS) $(SRAM_LIB) $(LANE_LIB_SS),$(VALU_HANDOFF)/valu_func.sdc,$(VALU_VIEW_ENV) CORNER_ROLE=slow VIEW_KIND=sdc VIEW_MODE=func VIEW_LIB_FILES='$(VALU_LIBS_SS) $(SRAM_LIB) $(LANE_LIB_SS)' $(PNR_CMD) flow/valu/views.tcl)
-	$(call valu_stage,9_sdc_shift,$(VALU_VIEW_FILES),$(VALU_LIBS_SS) $(SRAM_LIB) $(LANE_LIB_SS),$(VALU_HANDOFF)/valu_shift.sdc,$(VALU_VIEW_ENV) CORNER_ROLE=slow VIEW_KIND=sdc VIEW_MODE=shift VIEW_LIB_FILES='$(VALU_LIBS_SS) $(SRAM_LIB) $(LANE_LIB_SS)' $(PNR_CMD) flow/valu/views.tcl)
-	@test -s $(VALU_HANDOFF)/valu.lef || { echo "valu hand-off: no abstract"; exit 1; }
-	@cp $(VALU_RESULTS)/8_final.gds $(VALU_HANDOFF)/valu.gds
-	@cp $(VALU_RESULTS)/8_final.v $(VALU_HANDOFF)/valu.v
-	@cp $(VALU_RESULTS)/8_final.spef $(VALU_HANDOFF)/valu.spef
-	@rm -rf $(VALU_HANDOFF)/model_sdc
-	@echo "valu hand-off: written to $(VALU_HANDOFF)"; ls $(VALU_HANDOFF)

@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Broken copies of the top's hand-off views"""
+
+import argparse
+import re
+import sys
+
+
+def break_lef(text, track, pin, supply):
+    # Close one free M7 track over the whole block
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    if not size:
+        sys.exit("break: no SIZE in the abstract")
+    height = float(size.group(2))
+    centre = 0.144 + 0.192 * track
+    shape = f"     RECT  {centre - 0.016:.3f} 0 {centre + 0.016:.3f} {height:.3f} ;\n"
+    text, count = re.subn(r"(^\s*LAYER M7 ;\n)", lambda match: match.group(1) + shape, text, count=1, flags=re.M)
+    if count == 0:
+        text, count = re.subn(r"(^  OBS\n)", lambda match: match.group(1) + "    LAYER M7 ;\n" + shape, text, count=1, flags=re.M)
+    if count == 0:
+        sys.exit("break: no OBS section in the abstract")
+    print(f"break: M7 obstruction over free track {track} at x = {centre:.3f} um")
+
+    # Move one signal pin half an M4 track
+    block = re.search(rf"^  PIN {re.escape(pin)}\n.*?^  END {re.escape(pin)}\n", text, re.M | re.S)
+    if not block:
+        sys.exit(f"break: no pin {pin}")
+    moved = re.sub(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)",
+                   lambda m: f"RECT  {m.group(1)} {float(m.group(2)) + 0.024:.3f} {m.group(3)} {float(m.group(4)) + 0.024:.3f}",
+                   block.group(0))
+    text = text.replace(block.group(0), moved)
+    print(f"break: pin {pin} moved up 0.024 um")
+
+    # Put one supply pin on M8
+    block = re.search(rf"^  PIN {re.escape(supply)}\n.*?^  END {re.escape(supply)}\n", text, re.M | re.S)
+    if not block:
+        sys.exit(f"break: no pin {supply}")
+    text = text.replace(block.group(0), block.group(0).replace("LAYER M9 ;", "LAYER M8 ;"))
+    print(f"break: supply pin {supply} on M8")
+    return text
+
+
+def break_liberty(text, pin, delay):
+    # Add a delay to every table of one output's timing groups
+    block = re.search(rf'^    pin\("{re.escape(pin)}"\) \{{\n.*?^    \}}\n', text, re.M | re.S)
+    if not block:
+        sys.exit(f"break: no pin {pin} in the model")
+    inside = False
+    lines = []
+    for line in block.group(0).splitlines(keepends=True):
+        if re.match(r"\s*cell_(rise|fall)\s*\(", line):
+            inside = True
+        elif inside and re.match(r"\s*\}", line):
+            inside = False
+        elif inside:
+            line = re.sub(r"-?\d+(\.\d*)?(e[-+]?\d+)?", lambda m: f"{float(m.group(0)) + delay:.3f}", line)
+        lines.append(line)
+    print(f"break: {delay:+.1f} ps on the delays to {pin}")
+    return text.replace(block.group(0), "".join(lines))
+
+
+def break_sdc(text, port, reference):
+    # Refer one port to a register inside the block, and derate its SRAMs
+    text += f"set_input_delay 100 -clock core_clk -reference_pin [get_pins {{{reference}}}] -add_delay [get_ports {{{port}}}]\n"
+    text += "set_timing_derate -cell_delay -late 1.5950 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]\n"
+    print(f"break: {port} referred to {reference}, and an SRAM derate added")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("kind", choices=["lef", "liberty", "sdc"])
+    parser.add_argument("source")
+    parser.add_argument("copy")
+    parser.add_argument("--track", type=int, default=116, help="free M7 track to close")
+    parser.add_argument("--pin", default="op_valid", help="pin to move, or output to delay")
+    parser.add_argument("--supply", default="VDD", help="supply pin to move to M8")
+    parser.add_argument("--delay", type=float, default=30.0, help="ps added to the output's delays")
+    parser.add_argument("--reference", default="u_intake.head[3]$_DFFE_PP_/CLK", help="register clock pin inside the block")
+    args = parser.parse_args()
+
+    with open(args.source) as source:
+        text = source.read()
+    if args.kind == "lef":
+        text = break_lef(text, args.track, args.pin, args.supply)
+    elif args.kind == "liberty":
+        text = break_liberty(text, args.pin, args.delay)
+    else:
+        text = break_sdc(text, args.pin, args.reference)
+    with open(args.copy, "w") as copy:
+        copy.write(text)
+
+
+if __name__ == "__main__":
+    main()
