@@ -7,6 +7,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 include tools/tools.mk
 include tools/equiv_lane.mk
 include tests/netlist.mk
+include tools/fourstate.mk
 include flow/valu.mk
 include flow/handoff.mk
 include tests/targets/targets.mk
