@@ -682,14 +682,15 @@ tile clock pins are reached earlier than the top's registers by that delay.
 Skew is at most 100 ps across the registers of both levels.
 
 The insertion delay target of 595 ps is the mean ``core_clk`` arrival, from
-the block's ``core_clk`` pin, at the port registers (every register with a
-path to or from a port of the block), with propagated clocks on the
+the block's ``core_clk`` pin, at the top's own registers (the tiles'
+registers and the SRAM clock pins left out), with propagated clocks on the
 extracted wires at SS. It may lie within 50 ps of 595 ps, half the skew
-limit. This mean is the figure that the port budgets count from and that the
-block's timing model gives the parent, whose tree is balanced against it.
-The mean over all registers is not used, because four fifths of them are
-tile registers that never meet a port, and the latest single leaves (the
-SRAM clock pins) are held by the skew limit. At FF the same mean is
+limit. This mean is the reference that the port budgets count from, since
+every port register is a top register, and the block's timing model gives
+it to the parent, whose tree is balanced against it. The mean over all
+registers is not used, because four fifths of them are tile registers that
+never meet a port, and the latest single leaves (the SRAM clock pins) are
+held by the skew limit. At FF the same mean is
 reported, not judged. ``make flat-timing`` reports the mean, minimum and
 maximum over the registers of both levels at SS and at FF.
 
