@@ -31,10 +31,11 @@ ci-valu:
 	signoff run signoff/valu.toml -j $(CI_JOBS) --early build/valu/1_synth.v --out build/signoff/early_valu
 	$(MAKE) --no-print-directory valu-place
 
-# Scan shift through the routed tile, and reset from unknown values on the
-# routed tile and the synthesized top, and the own target scripts, each
-# against a broken copy as well
+# Scan shift through the routed tile, reset from unknown values on the
+# routed tile and the synthesized top, the top bench in four states, and the
+# own target scripts, each against a broken copy as well
 ci-checks:
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xprop-sim
+	$(MAKE) --no-print-directory bench-four-state-check
 	$(MAKE) --no-print-directory targets-check

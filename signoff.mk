@@ -5,7 +5,7 @@
 
 SIGNOFF_JOBS ?= 4
 SIGNOFF_STEPS = lane-views signoff-lane valu-final valu-image-route signoff-valu handoff handoff-check \
-  targets flat-timing scan-sim scan-sim-valu xprop-sim
+  targets flat-timing scan-sim scan-sim-valu xprop-sim bench-four-state
 
 .PHONY: signoff signoff-lane signoff-valu
 

@@ -51,7 +51,8 @@
       "+test=reset_fab",
       "+test=reset_both",
       "+test=reset_core +seed=2",
-      "+test=reset_both +seed=2"
+      "+test=reset_both +seed=2",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases
-through it, and the changed power grid of the top (rows R3) again later. Each row gives the failing case, its severity, the fix now in the
+through it, and the changed power grid of the top (rows R3) again later.
+Rows R4 are faults found in the design after its first sign-off. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. A cover marked *not yet*
 has no run behind it so far.
 
@@ -189,13 +190,50 @@ has no run behind it so far.
      - minor
      - The grid stage trims the M5 to M9 straps and the supply pins to the
        die.
-     - the top's abstract (``make valu-handoff``)
+     - the LEF check of the hand-off set (``make handoff-check``); the
+       blocked layers M1 to M5 still reach 23 nm past the south and north
+       edges, which the integration notes state
    * - R3-5
      - The flow let detailed routing start with one track of overflow in the
        spine, against the floorplan section.
      - minor
      - M3 and M4 keep 10% margin, and blockages hold the cells in the SRAM
-       pair channels and around the east pair to a share of the rows. Two
-       gcells in the east pair's channel keep one track each, so the stage
-       allows two tracks; this stays open.
-     - global route stage, which stops on more than two tracks (*open*)
+       pair channels and around the east pair to a share of the rows. The
+       east pair's channel is 15.1 um wide, against 10.4 um for the others,
+       because its two SRAMs' pins face each other across it and the
+       write-data and export-bank multiplexers sit in it.
+     - global route stage, which stops on any overflow; 0 tracks before and
+       after repair in the release run
+   * - R4-1
+     - In a four-state simulation, a DP3 whose unused fourth term reads an
+       SRAM output register with no defined value exports unknowns (bench
+       runs ``float``, ``random`` seed 2, the seed-1 reset runs): the term's
+       sign was not masked by the term's use.
+     - minor
+     - The sign of an unused term is masked by its use, as its magnitude
+       already was.
+     - ``make bench-four-state``; broken copy ``unmasked_sign`` in
+       ``make bench-four-state-check``
+   * - R4-2
+     - From a random start state, the RTL assertions fired before the first
+       reset.
+     - minor
+     - Each assertion waits until its clock domain has seen a reset.
+     - ``make bench-four-state`` (every run from random starts); broken copy
+       ``early_checks``
+   * - R4-3
+     - An SRAM read enable held on changes no output, so no bench run saw
+       it.
+     - minor
+     - No design change: an SRAM access monitor, written from the slot
+       rules, checks every SRAM enable against the requests that book it.
+     - the extra bench of the top sign-off (``mutants``); broken copy
+       ``read_held_on``
+   * - R4-4
+     - The tile's floorplan derived its height from the synthesized area, so
+       a netlist change could add a row and move the top's die.
+     - minor
+     - Both outlines are stated in the flow; the tile's floorplan stops on a
+       starting utilization outside 57% to 59%.
+     - floorplan check in CI (``tests/floorplan``) and ``make targets``
+       (outline of both levels)

@@ -122,6 +122,31 @@ sources.VSS = [
   ["M9", 7.16, 215.56], ["M9", 57.16, 215.56], ["M9", 107.16, 215.56], ["M9", 157.16, 215.56], ["M9", 207.16, 215.56], ["M9", 257.16, 215.56], ["M9", 307.16, 215.56], ["M9", 357.16, 215.56],
 ]
 
+# Extra bench: the main bench with the SRAM access monitor bound in
+# The monitor's probes sit in the SRAM models and read their enable, write
+# enable and row pins, which the main bench may not reach. It checks each
+# access against the requests that book it by the specification's slot rules,
+# so it sees an SRAM enabled on an edge that no request booked, which changes
+# no output. It counts for coverage and mutants, and not at a release.
+
+[[extra_bench]]
+top = "valu_tb"
+files = ["tb/valu_tb_pkg.sv", "tb/valu_tb.sv", "tb/valu_sram_monitor.sv"]
+plusargs = [
+  "+test=workload",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=random +seed=3",
+  "+test=float",
+  "+test=directed",
+  "+test=reset_core",
+  "+test=reset_fab",
+  "+test=reset_both",
+  "+test=reset_core +seed=2",
+  "+test=reset_both +seed=2",
+  "+test=reset_sweep",
+]
+
 # Macros
 
 [[macro]]

@@ -105,6 +105,9 @@ module valu_tb;
   task automatic finish_run();
     if (run_finished) return;
     run_finished = 1'b1;
+    -> run_closing;
+    #1ps;
+    if (closing_errors != 0) fail($sformatf("%0d errors from the checks bound into the bench", closing_errors));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -193,6 +196,8 @@ module valu_tb;
   logic [31:0] rf [REGISTERS][4][LANES];
   bit rf_known [REGISTERS][4];
   bit rf_dirty [REGISTERS][4];
+  logic [31:0] rf_other [REGISTERS][4][LANES];
+  bit rf_either [REGISTERS][4];
   logic [127:0] ub [UNIFORMS];
   bit ub_known [UNIFORMS];
   bit ub_dirty [UNIFORMS];
@@ -201,6 +206,8 @@ module valu_tb;
     logic [7:0] tag;
     logic [1023:0] data;
     logic [3:0] known;
+    logic [1023:0] other;
+    logic [3:0] either;
     longint valid_edge;
     longint valid_deadline;
     longint first_valid;
@@ -230,7 +237,11 @@ module valu_tb;
     if (op.opcode == OP_EXPORT) begin
       entry.tag = op.tag;
       for (int lane = 0; lane < LANES; lane++) entry.data[128*lane +: 128] = register_vector(op.a_reg, lane);
-      for (int c = 0; c < 4; c++) entry.known[c] = rf_known[op.a_reg][c];
+      for (int c = 0; c < 4; c++) begin
+        entry.known[c] = rf_known[op.a_reg][c];
+        entry.either[c] = rf_either[op.a_reg][c];
+        for (int lane = 0; lane < LANES; lane++) entry.other[128*lane + 32*c +: 32] = rf_other[op.a_reg][c][lane];
+      end
       entry.valid_edge = (valid_after > 0) ? edge_number + valid_after : 0;
       entry.valid_deadline = (valid_within > 0) ? edge_number + valid_within : 0;
       entry.first_valid = 0;
@@ -255,6 +266,7 @@ module valu_tb;
     end
     rf_known[op.dst][op.dst_comp] = known;
     rf_dirty[op.dst][op.dst_comp] = 1'b1;
+    rf_either[op.dst][op.dst_comp] = 1'b0;
   endfunction
 
   function automatic void model_load(input bit uniform, input logic [7:0] index, input logic [3:0] mask,
@@ -270,6 +282,7 @@ module valu_tb;
         for (int lane = 0; lane < LANES; lane++) rf[index[6:0]][c][lane] = data[128*lane + 32*c +: 32];
         rf_known[index[6:0]][c] = 1'b1;
         rf_dirty[index[6:0]][c] = 1'b1;
+        rf_either[index[6:0]][c] = 1'b0;
       end
     end
   endfunction
@@ -279,7 +292,10 @@ module valu_tb;
   function automatic void model_forget_dirty();
     for (int r = 0; r < REGISTERS; r++)
       for (int c = 0; c < 4; c++) begin
-        if (rf_dirty[r][c]) rf_known[r][c] = 1'b0;
+        if (rf_dirty[r][c]) begin
+          rf_known[r][c] = 1'b0;
+          rf_either[r][c] = 1'b0;
+        end
         rf_dirty[r][c] = 1'b0;
       end
     for (int u = 0; u < UNIFORMS; u++) begin
@@ -292,6 +308,21 @@ module valu_tb;
     for (int r = 0; r < REGISTERS; r++)
       for (int c = 0; c < 4; c++) rf_dirty[r][c] = 1'b0;
     for (int u = 0; u < UNIFORMS; u++) ub_dirty[u] = 1'b0;
+  endfunction
+
+  // A load cut off by the core reset leaves each component either written
+  // or unchanged, so each may hold one of two values.
+  function automatic void model_either(input int register, input logic [3:0] mask, input logic [1023:0] written,
+                                       input logic [1023:0] earlier);
+    for (int c = 0; c < 4; c++) begin
+      if (!mask[c]) continue;
+      for (int lane = 0; lane < LANES; lane++) begin
+        rf[register][c][lane] = written[128*lane + 32*c +: 32];
+        rf_other[register][c][lane] = earlier[128*lane + 32*c +: 32];
+      end
+      rf_known[register][c] = 1'b1;
+      rf_either[register][c] = 1'b1;
+    end
   endfunction
 
   // ---------------------------------------------------------------------
@@ -409,7 +440,23 @@ module valu_tb;
     if (tag !== entry.tag) fail($sformatf("export tag %0d at edge %0d, expected %0d (%s)", tag, core_edge, entry.tag, entry.text));
     mismatches = 0;
     for (int c = 0; c < 4; c++) begin
+      bit written;
+      bit unchanged;
       if (!entry.known[c]) continue;
+
+      // whole component, all lanes, as written or as before
+      if (entry.either[c]) begin
+        written = 1'b1;
+        unchanged = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (data[128*lane + 32*c +: 32] !== entry.data[128*lane + 32*c +: 32]) written = 1'b0;
+          if (data[128*lane + 32*c +: 32] !== entry.other[128*lane + 32*c +: 32]) unchanged = 1'b0;
+        end
+        if (!written && !unchanged)
+          fail($sformatf("export of %s at edge %0d: component %0d is neither the loaded nor the earlier value",
+                         entry.text, core_edge, c));
+        continue;
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         if (data[128*lane + 32*c +: 32] !== entry.data[128*lane + 32*c +: 32]) begin
           if (mismatches < 4)
@@ -1275,7 +1322,11 @@ module valu_tb;
       for (int c = 0; c < 4; c++) begin
         rf_known[r][c] = 1'b0;
         rf_dirty[r][c] = 1'b0;
-        for (int lane = 0; lane < LANES; lane++) rf[r][c][lane] = '0;
+        rf_either[r][c] = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          rf[r][c][lane] = '0;
+          rf_other[r][c][lane] = '0;
+        end
       end
     for (int u = 0; u < UNIFORMS; u++) begin
       ub[u] = '0;
@@ -1298,6 +1349,7 @@ module valu_tb;
       "reset_core": test_reset(RESET_CORE);
       "reset_fab": test_reset(RESET_FABRIC);
       "reset_both": test_reset(RESET_BOTH);
+      "reset_sweep": test_reset_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -668,4 +668,9 @@ package valu_tb_pkg;
                      op.b_uniform ? "u" : "r", op.b_uniform ? op.b_index : {1'b0, op.b_index[6:0]});
   endfunction
 
+  // Checks that are bound into the bench from outside it close when the run
+  // ends, before the bench judges the run, and add their errors here.
+  event run_closing;
+  int closing_errors = 0;
+
 endpackage

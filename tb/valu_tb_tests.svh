@@ -1080,6 +1080,137 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // Minimum-length resets in every core cycle of a transfer
+
+  // Hold a reset for its minimum length, as a time and as edges of each clock
+  task automatic hold_reset(input int picoseconds, input int core_edges, input int fabric_edges);
+    longint core_start;
+    longint fabric_start;
+    core_start = core_edge;
+    fabric_start = fabric_edge;
+    delay_ps(picoseconds);
+    while (core_edge - core_start < core_edges || fabric_edge - fabric_start < fabric_edges)
+      @(core_cycle_done or fabric_cycle_done);
+  endtask
+
+  // Hold each reset for exactly its minimum length. The fabric reset ends at
+  // the master's drive step, because its release is synchronous.
+  task automatic minimum_resets(input int kind);
+    fork
+      begin
+        if (kind != RESET_FABRIC) begin
+          hold_reset(core_reset_ps(), CORE_RESET_CYCLES, CORE_RESET_FABRIC_CYCLES);
+          core_reset_release();
+        end
+      end
+      begin
+        if (kind != RESET_CORE) begin
+          hold_reset(FABRIC_RESET_CYCLES * FABRIC_PERIOD_PS, 0, FABRIC_RESET_CYCLES);
+          void'(ahb_post(1'b1, ADDR_MODE, 32'h1));
+          void'(ahb_post(1'b0, ADDR_MODE, '0));
+          void'(ahb_post(1'b0, ADDR_STATUS, '0));
+          void'(ahb_post(1'b0, ADDR_CYCLES, '0));
+          fabric_reset_release();
+        end
+      end
+    join
+  endtask
+
+  task automatic assert_resets(input int kind);
+    if (kind != RESET_FABRIC) core_reset_assert();
+    if (kind != RESET_CORE) fabric_reset_assert();
+  endtask
+
+  task automatic reset_in_access_cycle(input int kind, input bit write, input int cycle);
+    int id;
+    ahb_result_t result;
+
+    // the address phase is driven a skew after this fabric edge
+    @(fabric_cycle_done);
+    id = ahb_post(write, write ? ADDR_MODE : ADDR_OPS, 32'h0);
+    core_cycles(cycle);
+    delay_ps(1 + $urandom % (core_period_ps - 2));
+    assert_resets(kind);
+
+    // an operation, its export and a load wait to be taken in the first cycle after the core reset
+    if (kind != RESET_FABRIC) begin
+      push_op(dp4_u(1, cycle % 4, 0, 0));
+      push_op(export_op(1, cycle));
+      push_load(1'b0, 3, 4'($urandom), random_register_data(special_percent));
+    end
+    minimum_resets(kind);
+    ahb_wait(id, result);
+    fabric_cycles(12);
+    ahb_write(ADDR_MODE, 32'h1);
+    expect_read(ADDR_MODE, 1, $sformatf("MODE after %s in core cycle %0d of a %s", reset_name(kind), cycle,
+                                        access_name(write)));
+    expect_read(ADDR_STATUS, 0, "STATUS after the resets");
+    ahb_results.delete();
+    drain("transfers across the reset");
+  endtask
+
+  // Eight operations taken just ahead of a load of r2 write bank 0 x at the
+  // eight edges from the load's first write slot on, so the load writes r2's
+  // y, z and w at once and x eight edges later. The reset falls in the cycle
+  // before edge base + cycle, where base is the load's acceptance.
+  task automatic reset_in_load_cycle(input int kind, input int cycle);
+    logic [1023:0] earlier;
+    logic [1023:0] written;
+    longint base;
+    longint loads_before;
+
+    push_load(1'b0, 2, 4'hF, random_register_data(special_percent));
+    drain("load sweep set-up");
+    for (int lane = 0; lane < LANES; lane++) earlier[128*lane +: 128] = register_vector(2, lane);
+    written = random_register_data(special_percent);
+    @(core_cycle_done);
+    base = core_edge + 14;
+    loads_before = loads_accepted;
+    for (int j = 0; j < 8; j++) push_op(dp4_u(4 + 2 * j, 0, 1, j), base - 10 + j);
+    push_load(1'b0, 2, 4'hF, written, base);
+    while (core_edge < base + cycle - 1) @(core_cycle_done);
+    delay_ps(1 + $urandom % (core_period_ps - 2));
+    assert_resets(kind);
+    if (kind != RESET_FABRIC && loads_accepted > loads_before) model_either(2, 4'hF, written, earlier);
+    if (cycle > 0 && loads_accepted - loads_before != 1)
+      fail($sformatf("load of r2 not taken by edge %0d", base + cycle - 1));
+    minimum_resets(kind);
+    fabric_cycles(12);
+    ahb_results.delete();
+    drain("load across the reset");
+    push_op(export_op(2, 64 + cycle));
+    drain("export after the load sweep");
+  endtask
+
+  task automatic test_reset_sweep();
+    ahb_result_t result;
+    int kinds [3];
+    int cycles;
+    kinds = '{RESET_CORE, RESET_FABRIC, RESET_BOTH};
+    pool.delete();
+    for (int r = 0; r < 24; r++) pool.push_back(r);
+    note("reset_sweep: loading r0 to r23 and u0 to u15");
+    load_registers(0, 23, 1, special_percent);
+    load_uniforms(0, 15, 0);
+    drain("reset sweep set-up");
+    ahb_write(ADDR_MODE, 32'h1);
+    foreach (kinds[k]) begin
+      for (int write = 0; write < 2; write++) begin
+        fabric_cycles(4);
+        ahb_wait(ahb_post(1'(write), write ? ADDR_MODE : ADDR_OPS, 32'h1), result);
+        cycles = 4 * (result.cycles + 3);
+        note($sformatf("reset_sweep: %s at minimum length in each of %0d core cycles of a %s", reset_name(kinds[k]),
+                       cycles, access_name(1'(write))));
+        for (int cycle = 0; cycle < cycles; cycle++) reset_in_access_cycle(kinds[k], 1'(write), cycle);
+      end
+      note($sformatf("reset_sweep: %s at minimum length in each cycle of a register load", reset_name(kinds[k])));
+      for (int cycle = 0; cycle <= 14; cycle++) reset_in_load_cycle(kinds[k], cycle);
+      note($sformatf("reset_sweep: %0d exports checked so far", exports_received));
+    end
+    note($sformatf("reset_sweep done: %0d exports checked", exports_received));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Directed cases in one run
 
   task automatic test_directed();
