@@ -1,63 +1,259 @@
 Jadraque-VALU integration notes
 ===============================
 
-Jadraque-VALU is delivered as an ASAP7 hard macro for the shader core. This
-guide tells you what the macro needs from the GPU top and what it leaves to
-it. The ports and their behaviour are in the interface guide
+Jadraque-VALU is delivered to you, the owner of the GPU top, as an ASAP7 hard
+macro of 367.632 x 231.12 um. It holds eight copies of the lane tile
+``valu_lane``, eight register SRAMs, one uniform SRAM and the top logic. This
+guide tells you how to read its views and what the macro needs from the GPU
+top. The ports and their behaviour are in the interface guide
 (*Jadraque-VALU interface*), and the plan with its floorplan and clocking is
 in the specification (*Jadraque-VALU specification*).
+
+Figures in this guide come from the whole sign-off of the release (see the
+run record *Release 1.0*). Every figure that rests on the SRAMs' timing or
+power is an estimate, because the kit's SRAM views are typical only.
 
 Views
 -----
 
-The macro is delivered as GDS, a LEF abstract, Liberty timing models at the
-slow (SS, 0.63 V, 100 C) and fast (FF) corners, the routed netlist, SPEF and
-the constraints of each mode. ``make valu-handoff`` writes them to
-``build/valu/handoff``. Every timing model is written in a session with one
-corner loaded, so the fast model carries fast clock-to-output delays. The
-SRAM arcs inside them rest on typical-only SRAM views scaled to each corner,
-and are estimates.
+``make handoff`` builds the whole set from the signed-off databases into
+``build/handoff``. It is generated and not kept in the repository.
 
-The constraints of each mode are written from the routed layout, so the port
-delays refer to the register clock pin whose arrival is nearest the mean of
-the tree (``-reference_pin``), and the SRAM derates are those of the slow
-corner.
+.. list-table::
+   :header-rows: 1
 
-The lane tile ``valu_lane`` is hardened once and placed eight times. Its own
-views (LEF, Liberty at SS, TT and FF, GDS and netlist) are built by
-``make lane-views`` and are used by the top alone.
+   * - File
+     - Contents
+   * - ``valu.gds``
+     - layout of the macro, with the tile and the SRAM layouts merged in
+   * - ``valu.lef``
+     - abstract: pins, supply pins on M9, obstructions
+   * - ``valu_SS.lib``, ``valu_FF.lib``
+     - timing models at SS (0.63 V, 100 C) and FF
+   * - ``valu.v``
+     - routed netlist of the top, with the tiles and SRAMs as instances
+   * - ``valu_SS.spef``, ``valu_FF.spef``
+     - parasitics of the top at each corner
+   * - ``valu_func_SS.sdc`` and the other three
+     - constraints of each mode (``func``, ``shift``) at each corner
+   * - ``valu_lane.lef``, ``valu_lane.gds``, ``valu_lane.v``,
+       ``valu_lane.spef``, ``valu_lane_SS.lib``, ``valu_lane_FF.lib``
+     - the tile abstract, for flat timing and for reading ``valu.v``
+   * - ``manifest.txt``
+     - the sha256 of every file, the commit it was built from and any change
+       in the working tree
+
+Check the set with ``grep -v '^#' manifest.txt | sha256sum -c``.
+
+Each timing model was written in a session with one corner loaded, so the FF
+model carries fast clock-to-output delays. Read one corner per session. The
+models already carry the block's 5% OCV derates and the scaling of the SRAM
+arcs, so leave the macro out of your own derates. ``make handoff-check``
+compares every boundary arc of both models with flat timing of the routed
+netlists. The models agree within 10 ps, a third of the setup uncertainty;
+the largest difference in the release was 5.6 ps at SS (a load data setup
+arc) and 6.1 ps on the clock pin's insertion delay.
+
+To time the macro flat, read ``valu.v`` with ``valu_lane.v``, the top's SPEF
+of your corner, and ``valu_lane.spef`` with ``read_spef -path`` for each of
+``u_lane0`` to ``u_lane7``. Use the block's own constraints for it (in the
+repository, ``constraints/valu_func.sdc`` and ``constraints/valu_shift.sdc``),
+because only they hold the SRAM scaling.
+
+The SDC files carry the clocks, their uncertainty, the port delays referred
+to the clock port, the input drivers and output loads, ``scan_en`` held at 0
+in ``func``, and the bounds of the reset and clock-crossing paths. They leave
+out the OCV derates and the SRAM scaling, which are in the models already and
+would otherwise derate your whole design. Each file loads on a parent with
+no missing object.
+
+The SPEF of both corners comes from the kit's single set of extraction rules.
 
 Placement and routing
 ---------------------
 
-- The die is 367.632 x 231.12 um (1.59:1). The operation, load and AHB-Lite ports, the clocks,
-  the resets and ``scan_in`` are on the west edge, and the export port and
-  ``scan_out`` on the east edge.
-- Signals are routed on M1 to M7. Every third M7 track carries no wire of the
-  macro over the whole die, so you can route the texture-return buses over
-  it on those tracks.
-- M8 and M9 carry power. The macro's supply pins are its M9 straps, 2 um
-  wide, a VDD and a VSS strap every 6.25 um (VDD centred at x = 10.285 +
-  6.25k um, VSS at x = 7.16 + 6.25k um), over the die's full height. The
-  macro's drop analysis feeds the supply at points on a 50 um grid, so your
-  grid should reach the straps at least that densely.
+Put the macro's origin on a multiple of 0.192 um in x and in y, so that its
+pins land on your tracks and its free M7 tracks on yours.
 
-Clocks and resets
------------------
+- The operation, load and AHB-Lite ports, the clocks, the resets, ``scan_en``
+  and ``scan_in`` are on the west edge. The export port and ``scan_out`` are
+  on the east edge. Every signal pin lies on the kit's M4, M5 or M6 tracks.
+- The macro routes signals on M1 to M7. Every third M7 track, at x = 0.144 +
+  0.192k um from the macro's origin (1,915 tracks), carries no shape of the
+  macro over its whole height. The abstract blocks M1 to M6 whole, and gives
+  M7 and M8 as the real shapes, so you can route the texture-return buses on
+  those tracks. ``make handoff-check`` routes one net on each free track from
+  edge to edge with no violation.
+- The abstract's blocked layers reach up to 23 nm past the south and north
+  edges, where shapes of the M1 to M5 grid stop. Keep your own shapes on
+  those layers that far from the edges.
 
-``core_clk`` and ``fab_clk`` are asynchronous. The macro's own tree
-reaches its registers about 595 ps after ``core_clk``, and every port delay
-in its constraints counts from the mean arrival at those registers, so you
-balance your tree to the macro's clock pin with that latency.
+Power
+-----
 
-Both resets are asserted asynchronously and released inside the macro
-through its own synchronizers. ``fab_rst_n`` must be the bus reset of the
-AHB-Lite master, released synchronously to ``fab_clk``. The minimum reset
-lengths are in the specification (section Resets).
+The supply pins are the macro's M9 straps, 2 um wide, a VDD and a VSS strap
+every 6.25 um (VDD centred at x = 10.285 + 6.25k um, VSS at x = 7.16 + 6.25k
+um), over the full height. The drop analysis of the release fed them at
+points on a 50 um grid, as a bump grid would, so your grid must reach the
+straps at least that densely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Share of the limit
+     - Release
+   * - static drop inside the tile
+     - 0.5% of the supply
+     - 0.21%
+   * - static drop of the top, VDD and VSS
+     - 1.5% of the supply
+     - 1.30% and 1.19%
+   * - power at the sustained workload, typical corner
+     - reported
+     - 108.9 mW, of which 94.3 mW are the SRAM estimates (3 mW for each
+       register SRAM, 2 mW for the uniform SRAM) and the tiles
+
+The two levels' drops add, so the macro takes up to 2% of the supply from
+its M9 pins down to its cells. Your own grid's drop comes on top.
+
+Clocks
+------
+
+``core_clk`` (1,066.67 MHz) and ``fab_clk`` (266.67 MHz) are asynchronous.
+The macro's own tree builds from each clock pin. Balance your tree against
+the mean arrival at the macro's top-level registers, which is the reference
+that every port budget counts from and the insertion delay that the models
+give at the clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay, SS
+     - Insertion delay, FF
+     - Skew inside the macro
+   * - ``core_clk``
+     - 580.5 ps (target 595 ps, within 50 ps)
+     - 331.8 ps
+     - 49.8 ps at the top's registers; 74.4 ps over the registers and SRAM
+       clock pins of both levels
+   * - ``fab_clk``
+     - 68.3 ps
+     - 36.9 ps
+     - under 2 ps
+
+The tiles' registers arrive about 10 ps before the top's, and the SRAM
+clock pins up to 57 ps after, all within the specification's 100 ps of skew.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival above. Inputs are
+driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF in the macro's own
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the macro, in and out
+   * - ``op_*``
+     - ``core_clk``
+     - 375 ps
+   * - ``ld_*``, ``ex_*``
+     - ``core_clk``
+     - 470 ps
+   * - ``ahb_*``
+     - ``fab_clk``
+     - 1.69 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - both, in ``shift``
+     - 1.0 ns at 200 MHz
+
+The macro's sign-off meets these with setup slack of 44.6 ps at SS and hold
+slack of 11.1 ps at FF. Note that it credits each port path with the clock
+path that it shares with the reference register inside the macro. Your
+timing of the models can't give that credit, so on the export port the
+models with their SDC show up to 16 ps less setup slack at SS than the
+macro's own sign-off does. Time those paths flat if your margin is smaller.
+
+The reset and clock-crossing bounds in the SDC are ``set_max_delay
+-ignore_clock_latency`` paths. A timing model's arcs include the clock
+latency, so in your timing these bounds are about 560 ps looser than in the
+macro's own sign-off, where they are met.
+
+Resets
+------
+
+Each clock domain has an active-low reset, ``core_rst_n`` for ``core_clk``
+and ``fab_rst_n`` for ``fab_clk``. Each is asserted asynchronously and
+released inside the macro through its own two-stage synchronizer, so you can
+release them in either order and at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``core_rst_n``
+     - 24 cycles of ``core_clk`` and 6 of ``fab_clk`` (22.5 ns)
+   * - ``fab_rst_n``
+     - 4 cycles of ``fab_clk``
+
+``fab_rst_n`` must be the bus reset of the AHB-Lite master, released
+synchronously to ``fab_clk``. While ``core_rst_n`` is low, ``op_ready``,
+``ld_ready`` and ``ex_valid`` are low, and ``op_ready`` and ``ld_ready`` rise
+within three ``core_clk`` cycles of the release. What each reset clears is in
+the specification (section Resets).
 
 Scan
 ----
 
 The macro has 12 scan chains, entered on ``scan_in`` at the west edge and
-left on ``scan_out`` at the east edge. ``scan_en`` is 0 in functional use.
-Scan shift runs at up to 200 MHz on both clock ports.
+left on ``scan_out`` at the east edge. ``scan_en`` is 0 in functional use,
+and shift runs at up to 200 MHz on both clock ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Path
+   * - 0 to 3
+     - ``core_clk``
+     - 2,012 to 2,016
+     - the upper tile row, west to east
+   * - 4 to 7
+     - ``core_clk``
+     - 2,012 to 2,016
+     - the lower tile row, west to east
+   * - 8 to 10
+     - ``core_clk``
+     - 1,341 each
+     - the top's ``core_clk`` flops
+   * - 11
+     - ``fab_clk``
+     - 56
+     - the top's ``fab_clk`` flops
+
+No chain changes clock. Each tile chain ends on a lockup latch that is open
+while the clock is low, so the next tile, or ``scan_out``, takes its bit half
+a cycle later. ``scan_en`` reaches the scan flops and clock gates of both
+domains. It may arrive up to 1.0 ns after a shift clock edge of either
+clock, as its budget above states, and every path from it is bounded by the
+5 ns shift period. The scan flops of ASAP7 have only an inverted output, so each
+chain inverts along its length.
+
+What the views leave out
+------------------------
+
+- The SRAM timing and power views are typical only. Their arcs are scaled by
+  1.45 at SS and 0.75 at FF with 10% derates, and every figure resting on
+  them (SRAM paths, the macro's power) is an estimate.
+- The timing models describe the ``func`` mode only. The ``shift`` mode is
+  given by its SDC and by the netlists for flat timing.
+- The GDS and the netlists are copied from the signed-off databases and are
+  not read back by the hand-off checks.
