@@ -119,3 +119,25 @@ routing overflow. A dash means the stage did not produce the figure.
      - 0
      - tile 2,268, top 3,741 (top logic)
      - Top supply grid, last RTL changes and closure
+   * - top on the masked-sign tile, east pair channel at 10.4, 13, 15.1 and 17 um
+     - b2879cc
+     - top
+     - global route and repair
+     - \-
+     - \-
+     - \-
+     - 5, 1, 0, 1 tracks
+     - \-
+     - \-
+     - Release 1.0
+   * - ``make signoff`` from a clean checkout beside the locked limits: release 1.0 (PASS, PASS, lock and goals compared), hand-off set and its checks, flat timing in both modes, four-state runs
+     - 5fa91cb
+     - tile and top
+     - GDS, sign-off, hand-off set
+     - tile +22.1, top +44.6 (sign-off)
+     - 0
+     - tile +7.4, top +11.1 (sign-off)
+     - tile 0, top 0
+     - 0
+     - tile 2,293, top 3,862 (top logic)
+     - Release 1.0
