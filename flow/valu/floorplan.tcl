@@ -243,6 +243,23 @@ dict for {lane tile} $tiles {
 }
 puts "Floorplan: $cleared row pieces removed from 6 tile channels"
 
+# Keep the rows off the south and north edges
+# A row on the die's edge puts its rail's centre line on the edge, so the
+# rails reach 9 nm past it, and the via stacks that join them to the M5 straps
+# up to 23 nm, and the cells' own shapes follow. The abstract and the GDS then
+# reach past the outline into the parent. The row pieces of the two strips that
+# touch those edges go; the lowest and highest rails then stand one row inside.
+set edge_rows 0
+set die_box [$block getDieArea]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] <= [$die_box yMin] || [$row_box yMax] >= [$die_box yMax]} {
+    odb::dbRow_destroy $row
+    incr edge_rows
+  }
+}
+puts "Floorplan: $edge_rows row pieces removed from the south and north edges"
+
 # Place tap cells
 # Every row piece gets a tap at both ends.
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \

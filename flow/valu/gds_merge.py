@@ -73,6 +73,17 @@ lane = layout.cell("valu_lane")
 if lane is None or lane.is_empty():
     stop("the tile has no layout")
 
+# Stop on any shape outside the die
+# A parent places the block by its outline, so nothing may reach past it.
+die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", open(def_file).read(), re.M)
+units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", open(def_file).read(), re.M)
+if die is None or units is None:
+    stop("no DIEAREA or UNITS in the DEF")
+die_box = db.DBox(*[int(value) / int(units.group(1)) for value in die.groups()])
+if not die_box.contains(top.dbbox().p1) or not die_box.contains(top.dbbox().p2):
+    stop(f"the layout's box {top.dbbox()} reaches past the die {die_box}")
+print(f"GDS merge: the layout's box {top.dbbox()} lies inside the die {die_box}")
+
 print(f"GDS merge: {len(list(top.each_child_cell()))} cells, writing {gds_file}")
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
