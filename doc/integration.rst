@@ -25,11 +25,14 @@ Views
    * - File
      - Contents
    * - ``valu.gds``
-     - layout of the macro, with the tile and the SRAM layouts merged in
+     - layout of the macro, with the tile merged in and the SRAMs as empty
+       cells
    * - ``valu.lef``
      - abstract: pins, supply pins on M9, obstructions
-   * - ``valu_SS.lib``, ``valu_FF.lib``
-     - timing models at SS (0.63 V, 100 C) and FF
+   * - ``valu_func_SS.lib``, ``valu_func_FF.lib``
+     - timing models of the functional mode at SS (0.63 V, 100 C) and FF
+   * - ``valu_shift_SS.lib``, ``valu_shift_FF.lib``
+     - timing models of the scan shift mode at SS and FF
    * - ``valu.v``
      - routed netlist of the top, with the tiles and SRAMs as instances
    * - ``valu_SS.spef``, ``valu_FF.spef``
@@ -46,13 +49,68 @@ Views
 Check the set with ``grep -v '^#' manifest.txt | sha256sum -c``.
 
 Each timing model was written in a session with one corner loaded, so the FF
-model carries fast clock-to-output delays. Read one corner per session. The
+models carry fast clock-to-output delays. Read one corner per session. The
 models already carry the block's 5% OCV derates and the scaling of the SRAM
-arcs, so leave the macro out of your own derates. ``make handoff-check``
-compares every boundary arc of both models with flat timing of the routed
-netlists. The models agree within 10 ps, a third of the setup uncertainty;
-the largest difference in the release was 5.6 ps at SS (a load data setup
-arc) and 6.1 ps on the clock pin's insertion delay.
+arcs, so leave the macro out of your own derates.
+
+Read the model and the SDC of the mode that you are timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Your mode
+     - Model
+     - Constraints
+   * - functional
+     - ``valu_func_SS.lib``, ``valu_func_FF.lib``
+     - ``valu_func_SS.sdc``, ``valu_func_FF.sdc``
+   * - scan shift, up to 200 MHz
+     - ``valu_shift_SS.lib``, ``valu_shift_FF.lib``
+     - ``valu_shift_SS.sdc``, ``valu_shift_FF.sdc``
+
+The functional constraints hold ``scan_en`` at 0, so the functional models
+have no arcs on it, and you must hold it at 0 in your functional mode too.
+The shift models time ``scan_in``, ``scan_out`` and ``scan_en`` against both
+clocks at the 5 ns shift period, and every other port at the budgets that
+the shift constraints give it.
+
+The macro has no model or constraints of a capture mode, and its own
+sign-off times none. In capture ``scan_en`` is low, as in functional mode,
+so time the capture paths with the functional models. The arcs from
+``scan_en`` are in the shift models. The macro's sign-off checks them only
+against the 5 ns shift period, so if ``scan_en`` falls less than 5 ns ahead
+of your capture edge, time those arcs against your own interval.
+
+``make handoff-check`` compares every boundary arc of the four models with
+flat timing of the routed netlists and parasitics in the same mode and at
+the same corner. Each arc must agree within 10 ps, about 1% of the
+``core_clk`` period and a third of its setup uncertainty. The largest
+differences in the release run (see the run record *Release 1.0.1*) were
+these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Insertion delay of ``core_clk``
+     - Port arcs
+     - Of which ``scan_in``, ``scan_out``, ``scan_en``
+   * - ``valu_func_SS.lib``
+     - 6.0 ps
+     - 3.8 ps (setup of ``ld_data[476]``)
+     - 1.0 ps
+   * - ``valu_shift_SS.lib``
+     - 6.0 ps
+     - 3.8 ps (setup of ``ld_data[476]``)
+     - 1.0 ps
+   * - ``valu_func_FF.lib``
+     - 5.2 ps
+     - 3.0 ps (setup of ``ld_data[1017]``)
+     - 0.6 ps
+   * - ``valu_shift_FF.lib``
+     - 5.2 ps
+     - 3.0 ps (setup of ``ld_data[1017]``)
+     - 0.6 ps
 
 To time the macro flat, read ``valu.v`` with ``valu_lane.v``, the top's SPEF
 of your corner, and ``valu_lane.spef`` with ``read_spef -path`` for each of
@@ -69,6 +127,20 @@ no missing object.
 
 The SPEF of both corners comes from the kit's single set of extraction rules.
 
+``make handoff-check`` also reads the layout, the netlists and the
+abstracts back as your flow would. Every shape of ``valu.lef`` and
+``valu_lane.lef``, on any layer, must lie inside the abstract's SIZE box.
+``valu.gds`` must hold exactly one top cell, ``valu``, whose box equals that
+outline, and the tiles and SRAMs must stand where the floorplan placed them,
+in the same orientation. The set holds no DEF, so the check takes the
+placements from the floorplan report of the build and says so. Each netlist
+must link with the set's tile abstract and models, the kit's cells and the
+SRAM views with no missing cell, pin or port, and each SPEF must give
+parasitics to every net that has a load. The 312 broadcast outputs of
+``u_lane3`` and ``u_lane7`` and nine carry outputs inside the tile drive
+nothing and have none, and the check lists them. Every check also runs on a broken copy of its view, on which it
+must fail.
+
 Placement and routing
 ---------------------
 
@@ -84,9 +156,8 @@ pins land on your tracks and its free M7 tracks on yours.
   M7 and M8 as the real shapes, so you can route the texture-return buses on
   those tracks. ``make handoff-check`` routes one net on each free track from
   edge to edge with no violation.
-- The abstract's blocked layers reach up to 23 nm past the south and north
-  edges, where shapes of the M1 to M5 grid stop. Keep your own shapes on
-  those layers that far from the edges.
+- Every shape of the abstract and of the GDS lies inside the outline, on
+  every layer. Your shapes need only the layers' spacing from the edges.
 
 Power
 -----
@@ -253,7 +324,7 @@ What the views leave out
 - The SRAM timing and power views are typical only. Their arcs are scaled by
   1.45 at SS and 0.75 at FF with 10% derates, and every figure resting on
   them (SRAM paths, the macro's power) is an estimate.
-- The timing models describe the ``func`` mode only. The ``shift`` mode is
-  given by its SDC and by the netlists for flat timing.
-- The GDS and the netlists are copied from the signed-off databases and are
-  not read back by the hand-off checks.
+- No view describes a capture mode (see Views).
+- The GDS holds no layout of the SRAMs, because the kit ships none. They are
+  empty cells (``fakeram7_64x256`` and ``fakeram_256x128``), which your DRC
+  and LVS must treat as black boxes or fill from your own SRAM views.

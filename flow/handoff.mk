@@ -22,7 +22,7 @@ HANDOFF_ENV = env NUM_CORES=$(HANDOFF_THREADS) VALU_RESULTS=$(VALU_RESULTS) HAND
 
 # Files of the set
 HANDOFF_SET = valu.gds valu.lef valu.v \
-  $(foreach corner,$(HANDOFF_CORNERS),valu_$(corner).lib valu_$(corner).spef $(foreach mode,$(HANDOFF_MODES),valu_$(mode)_$(corner).sdc)) \
+  $(foreach corner,$(HANDOFF_CORNERS),valu_$(corner).spef $(foreach mode,$(HANDOFF_MODES),valu_$(mode)_$(corner).lib valu_$(mode)_$(corner).sdc)) \
   valu_lane.gds valu_lane.lef valu_lane.v valu_lane.spef valu_lane_SS.lib valu_lane_FF.lib
 
 # Run a hand-off stage only when its inputs or settings have changed
@@ -45,8 +45,11 @@ define handoff_stage
 	fi
 endef
 
-# Timing model and extraction at one corner; $(1) corner
-handoff_model = $(call handoff_stage,model_$(1),$(HANDOFF_VIEW_FILES) $(HANDOFF_WORK)/model_sdc/valu_func.sdc,$(HANDOFF_LIBS_$(1)) $(RCX_RULES),$(HANDOFF_DIR)/valu_$(1).lib,$(HANDOFF_ENV) CORNER_ROLE=$(HANDOFF_ROLE_$(1)) VIEW_KIND=model VIEW_CORNER=$(1) VIEW_LIB_FILES='$(HANDOFF_LIBS_$(1))' $(PNR_CMD) flow/valu/views.tcl)
+# Extraction at one corner, which the models of both modes read; $(1) corner
+handoff_extract = $(call handoff_stage,extract_$(1),$(VALU_RESULTS)/8_final.odb flow/valu/views.tcl,$(HANDOFF_LIBS_$(1)) $(RCX_RULES),$(HANDOFF_DIR)/valu_$(1).spef,$(HANDOFF_ENV) CORNER_ROLE=$(HANDOFF_ROLE_$(1)) VIEW_KIND=extract VIEW_CORNER=$(1) VIEW_LIB_FILES='$(HANDOFF_LIBS_$(1))' $(PNR_CMD) flow/valu/views.tcl)
+
+# Timing model of one mode at one corner; $(1) mode, $(2) corner
+handoff_model = $(call handoff_stage,model_$(1)_$(2),$(HANDOFF_VIEW_FILES) $(HANDOFF_WORK)/model_sdc/valu_$(1).sdc $(HANDOFF_DIR)/valu_$(2).spef,$(HANDOFF_LIBS_$(2)),$(HANDOFF_DIR)/valu_$(1)_$(2).lib,$(HANDOFF_ENV) CORNER_ROLE=$(HANDOFF_ROLE_$(2)) VIEW_KIND=model VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB_FILES='$(HANDOFF_LIBS_$(2))' $(PNR_CMD) flow/valu/views.tcl)
 
 # Constraints of one mode at one corner; $(1) mode, $(2) corner
 handoff_sdc = $(call handoff_stage,sdc_$(1)_$(2),$(HANDOFF_VIEW_FILES) $(HANDOFF_DIR)/valu_$(2).spef,$(HANDOFF_LIBS_$(2)),$(HANDOFF_DIR)/valu_$(1)_$(2).sdc,$(HANDOFF_ENV) CORNER_ROLE=$(HANDOFF_ROLE_$(2)) VIEW_KIND=sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB_FILES='$(HANDOFF_LIBS_$(2))' $(PNR_CMD) flow/valu/views.tcl)
@@ -56,8 +59,8 @@ define handoff_copy
 	@cmp -s $(1) $(HANDOFF_DIR)/$(2) || { cp $(1) $(HANDOFF_DIR)/$(2) && echo "handoff: copied $(1) to $(2)"; }
 endef
 
-.PHONY: handoff handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc
-handoff handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc: NUM_CORES = $(HANDOFF_THREADS)
+.PHONY: handoff handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc handoff-check-gds handoff-check-netlist
+handoff handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc handoff-check-gds handoff-check-netlist: NUM_CORES = $(HANDOFF_THREADS)
 
 # The set takes the routed databases as they stand and never runs the layout
 # stages, so it can't rebuild a database from a changed checkout unseen.
@@ -66,10 +69,14 @@ handoff:
 	  test -s $$file || { echo "handoff: no $$file, run make valu-final and lane-views first"; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/model_sdc
-	@grep -v set_driving_cell constraints/valu_func.sdc > $(HANDOFF_WORK)/model_sdc/valu_func.sdc
+	@for mode in $(HANDOFF_MODES); do grep -v set_driving_cell constraints/valu_$$mode.sdc > $(HANDOFF_WORK)/model_sdc/valu_$$mode.sdc || exit 1; done
 	$(call handoff_stage,abstract,$(VALU_RESULTS)/8_final.odb flow/valu/views.tcl,,$(HANDOFF_DIR)/valu.lef,$(HANDOFF_ENV) VIEW_KIND=abstract $(PNR_CMD) flow/valu/views.tcl)
-	$(call handoff_model,SS)
-	$(call handoff_model,FF)
+	$(call handoff_extract,SS)
+	$(call handoff_extract,FF)
+	$(call handoff_model,func,SS)
+	$(call handoff_model,shift,SS)
+	$(call handoff_model,func,FF)
+	$(call handoff_model,shift,FF)
 	$(call handoff_sdc,func,SS)
 	$(call handoff_sdc,shift,SS)
 	$(call handoff_sdc,func,FF)
@@ -106,14 +113,14 @@ handoff:
 HANDOFF_ARC_TOLERANCE_PS ?= 10
 HANDOFF_CHECK_ENV = env PNR_CMD='$(PNR_CMD)' NUM_CORES=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
   TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' MAKE_TRACKS=$(MAKE_TRACKS) PLACE_SITE=$(PLACE_SITE) \
-  LIBS_SLOW='$(VALU_LIBS_SS)' LIBS_FAST='$(VALU_LIBS_FF)' SRAM_LIBS='$(SRAM_LIB)' VALU_SDC=$(VALU_SDC) \
-  ARC_TOLERANCE_PS=$(HANDOFF_ARC_TOLERANCE_PS)
+  LIBS_SLOW='$(VALU_LIBS_SS)' LIBS_FAST='$(VALU_LIBS_FF)' SRAM_LIBS='$(SRAM_LIB)' VALU_SDC=$(VALU_SDC) VALU_SHIFT_SDC=constraints/valu_shift.sdc \
+  ARC_TOLERANCE_PS=$(HANDOFF_ARC_TOLERANCE_PS) SRAM_LEFS='$(SRAM_LEF)' FLOORPLAN_REPORT=$(VALU_REPORTS)/2_floorplan.rpt
 
-# Abstract in a parent: pins on the parent's tracks, supply pins on M9, a net over the block on every free M7 track
+# Abstract in a parent: pins on the parent's tracks, supply pins on M9, a net over the block on every free M7 track, every shape inside the outline
 handoff-check-lef:
 	@$(HANDOFF_CHECK_ENV) tests/handoff/run_checks.sh lef
 
-# Timing models at SS and FF against flat timing of the routed netlists and parasitics
+# Timing models of both modes at SS and FF against flat timing of the routed netlists and parasitics
 handoff-check-liberty:
 	@$(HANDOFF_CHECK_ENV) tests/handoff/run_checks.sh liberty
 
@@ -121,10 +128,18 @@ handoff-check-liberty:
 handoff-check-sdc:
 	@$(HANDOFF_CHECK_ENV) tests/handoff/run_checks.sh sdc
 
+# Layout: one top cell with the abstract's outline, the tiles where the floorplan placed them, no cell without layout but the SRAMs
+handoff-check-gds:
+	@$(HANDOFF_CHECK_ENV) tests/handoff/run_checks.sh gds
+
+# Netlists of both levels linked with no missing cell or pin, and parasitics on every net at each corner
+handoff-check-netlist:
+	@$(HANDOFF_CHECK_ENV) tests/handoff/run_checks.sh netlist
+
 # Every check, with a verdict at the end
 handoff-check:
 	@failed=""; \
-	for check in lef liberty sdc; do \
+	for check in lef liberty sdc gds netlist; do \
 	  $(HANDOFF_CHECK_ENV) tests/handoff/run_checks.sh $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \

@@ -103,25 +103,31 @@ if {$kind eq "abstract"} {
   close $input
   close $output
 
-} elseif {$kind eq "model"} {
+} elseif {$kind eq "extract"} {
   # Extract the routed top at this corner
-  # The model's constraints are the functional ones less the driving cells,
-  # which the model would count into every arc. The kit has one set of
-  # extraction rules, so both corners get the same wires.
-  read_sdc $work/model_sdc/valu_func.sdc
+  # The kit has one set of extraction rules, so both corners get the same
+  # wires. Every mode's model at this corner reads this one file.
   puts "Views: extraction at $corner"
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $out/valu_$corner.spef
+
+} elseif {$kind eq "model"} {
+  # Read the mode's constraints and the corner's parasitics
+  # The model's constraints are the mode's own less the driving cells, which
+  # the model would count into every arc.
+  set mode $::env(VIEW_MODE)
+  set name valu_${mode}_$corner
+  read_sdc $work/model_sdc/valu_$mode.sdc
   read_spef $out/valu_$corner.spef
 
   # Write the timing model
-  puts "Views: timing model at $corner"
-  write_timing_model -library_name valu_$corner -cell_name valu $work/valu_${corner}_written.lib
+  puts "Views: timing model of mode $mode at $corner"
+  write_timing_model -library_name $name -cell_name valu $work/${name}_written.lib
 
   # Find the design's derates
-  write_sdc -digits 4 $work/model_${corner}_resolved.sdc
+  write_sdc -digits 4 $work/model_${mode}_${corner}_resolved.sdc
   set derates {}
-  set channel [open $work/model_${corner}_resolved.sdc]
+  set channel [open $work/model_${mode}_${corner}_resolved.sdc]
   while {[gets $channel line] >= 0} {
     if {[regexp {^set_timing_derate (-early|-late) ([0-9.]+)$} $line -> side factor]} {
       dict set derates [string trimleft $side -] $factor
@@ -140,8 +146,8 @@ if {$kind eq "abstract"} {
   # groups with an sdf_cond, and the minimum clock tree path) by the early
   # derate and the rest by the late one, so that every arc of the model
   # carries the block's variation as sign-off timed it.
-  set input [open $work/valu_${corner}_written.lib]
-  set output [open $out/valu_$corner.lib w]
+  set input [open $work/${name}_written.lib]
+  set output [open $out/$name.lib w]
   set delay_kinds {rising_edge falling_edge combinational combinational_rise combinational_fall min_clock_tree_path max_clock_tree_path}
   set kind ""
   set early 0

@@ -67,9 +67,68 @@ def break_sdc(text, port, reference):
     return text
 
 
+def break_outline(text, pin, excess):
+    # Move one pin rectangle past the north edge
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    if not size:
+        sys.exit("break: no SIZE in the abstract")
+    block = re.search(rf"^  PIN {re.escape(pin)}\n.*?^  END {re.escape(pin)}\n", text, re.M | re.S)
+    rect = block and re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", block.group(0))
+    if not rect:
+        sys.exit(f"break: no pin {pin} with a rectangle")
+    shift = float(size.group(2)) + excess - float(rect.group(4))
+    moved = f"RECT  {rect.group(1)} {float(rect.group(2)) + shift:.3f} {rect.group(3)} {float(rect.group(4)) + shift:.3f} ;"
+    text = text.replace(block.group(0), block.group(0).replace(rect.group(0), moved, 1))
+    print(f"break: a rectangle of pin {pin} moved to {excess * 1000:.0f} nm past the north edge")
+    return text
+
+
+def break_gds(source, copy, rename, drop):
+    # Rename the top cell, or drop one instance of a cell from it
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    if rename:
+        print(f"break: top cell {top.name} renamed {rename}")
+        top.name = rename
+    if drop:
+        dropped = sorted((instance for instance in top.each_inst() if instance.cell.name == drop),
+                         key=lambda instance: (-instance.dbbox().top, instance.dbbox().left))
+        if not dropped:
+            sys.exit(f"break: no instance of {drop} in {top.name}")
+        print(f"break: instance of {drop} at {dropped[0].dbbox()} dropped")
+        dropped[0].delete()
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(copy, save)
+
+
+def break_netlist(text, cell):
+    # Give the first instance of a cell a master that no library holds
+    found = re.search(rf"^(\s*){re.escape(cell)}(\s+)(\S+)(\s*\()", text, re.M)
+    if not found:
+        sys.exit(f"break: no instance of {cell} in the netlist")
+    text = text[:found.start()] + f"{found.group(1)}{cell}_unknown{found.group(2)}{found.group(3)}{found.group(4)}" + text[found.end():]
+    print(f"break: instance {found.group(3)} of {cell} now names cell {cell}_unknown")
+    return text
+
+
+def break_spef(text, net):
+    # Remove one net's section
+    key = re.search(rf"^(\*\d+)\s+{re.escape(net)}\s*$", text, re.M)
+    key = key.group(1) if key else net
+    section = re.search(rf"^\*D_NET\s+{re.escape(key)}\s.*?^\*END\s*\n\n?", text, re.M | re.S)
+    if not section:
+        sys.exit(f"break: no section of net {net} in the parasitics")
+    print(f"break: section of net {net} ({key}, {section.group(0).count(chr(10))} lines) removed")
+    return text.replace(section.group(0), "", 1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["lef", "liberty", "sdc"])
+    parser.add_argument("kind", choices=["lef", "liberty", "sdc", "outline", "gds", "netlist", "spef"])
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--track", type=int, default=116, help="free M7 track to close")
@@ -77,14 +136,28 @@ def main():
     parser.add_argument("--supply", default="VDD", help="supply pin to move to M8")
     parser.add_argument("--delay", type=float, default=30.0, help="ps added to the output's delays")
     parser.add_argument("--reference", default="u_intake.head[3]$_DFFE_PP_/CLK", help="register clock pin inside the block")
+    parser.add_argument("--excess", type=float, default=0.023, help="um past the north edge for the outline break")
+    parser.add_argument("--rename", help="new name of the GDS top cell")
+    parser.add_argument("--drop", help="cell of which one instance is dropped from the GDS top cell")
+    parser.add_argument("--cell", default="valu_lane", help="cell whose first instance gets an unknown master")
+    parser.add_argument("--net", default="op_ready", help="net whose parasitics are removed")
     args = parser.parse_args()
 
+    if args.kind == "gds":
+        break_gds(args.source, args.copy, args.rename, args.drop)
+        return
     with open(args.source) as source:
         text = source.read()
     if args.kind == "lef":
         text = break_lef(text, args.track, args.pin, args.supply)
     elif args.kind == "liberty":
         text = break_liberty(text, args.pin, args.delay)
+    elif args.kind == "outline":
+        text = break_outline(text, args.pin, args.excess)
+    elif args.kind == "netlist":
+        text = break_netlist(text, args.cell)
+    elif args.kind == "spef":
+        text = break_spef(text, args.net)
     else:
         text = break_sdc(text, args.pin, args.reference)
     with open(args.copy, "w") as copy:

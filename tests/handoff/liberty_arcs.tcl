@@ -149,6 +149,29 @@ close $channel
 puts "$check: $measured port arcs of the $side top at $corner written to $table"
 result [expr {$measured > 0}] "port arcs found"
 
+# Check that each of the mode's own ports has arcs of both kinds
+set mode_ports [expr {[info exists ::env(ARC_PORTS)] ? $::env(ARC_PORTS) : {}}]
+if {[llength $mode_ports]} {
+  set channel [open $table]
+  set rows [split [string trim [read $channel]] \n]
+  close $channel
+  foreach pattern $mode_ports {
+    set ports [get_ports -quiet $pattern]
+    set kinds {setup hold}
+    if {[llength $ports] && [get_property [lindex $ports 0] direction] eq "output"} { set kinds {output_max output_min} }
+    set counts {}
+    foreach kind $kinds {
+      dict set counts $kind 0
+    }
+    foreach row $rows {
+      lassign $row kind port
+      if {[dict exists $counts $kind] && [string match $pattern $port]} { dict incr counts $kind }
+    }
+    puts "$check: $pattern: [llength $ports] ports, [join [lmap kind $kinds { format "%d %s" [dict get $counts $kind] $kind }] { and }] arcs"
+    result [expr {[llength $ports] && [tcl::mathfunc::min {*}[dict values $counts]] > 0}] "$pattern arcs of both kinds"
+  }
+}
+
 # Compare the model's arcs with the flat ones
 if {$side eq "model"} {
   set tolerance $::env(ARC_TOLERANCE_PS)
@@ -171,6 +194,8 @@ if {$side eq "model"} {
   set outside {}
   set worst {}
   set compared {}
+  set named_count {}
+  set named_worst {}
   foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
     lassign $key kind port clock
     if {![dict exists $flat $key] || ![dict exists $model $key] || "none" in [list [dict get $flat $key] [dict get $model $key]]} {
@@ -182,6 +207,13 @@ if {$side eq "model"} {
       dict set worst $kind [list $difference $port $clock [dict get $flat $key] [dict get $model $key]]
     }
     dict incr compared $kind
+    foreach pattern $mode_ports {
+      if {![string match $pattern $port]} continue
+      dict incr named_count $pattern
+      if {![dict exists $named_worst $pattern] || abs($difference) > abs([lindex [dict get $named_worst $pattern] 0])} {
+        dict set named_worst $pattern [list $difference $kind $port $clock]
+      }
+    }
     if {abs($difference) > $tolerance} { lappend outside [format "%s %s %+.1f ps" $kind $port $difference] }
   }
   puts [format "%s: %-14s %6s %9s %9s %8s  %s" $check kind arcs flat_ps model_ps diff_ps "worst port"]
@@ -192,6 +224,17 @@ if {$side eq "model"} {
     }
     lassign [dict get $worst $kind] difference port clock flat_value model_value
     puts [format "%s: %-14s %6d %9.1f %9.1f %+8.1f  %s (%s)" $check $kind [dict get $compared $kind] $flat_value $model_value $difference $port $clock]
+  }
+  if {[llength $mode_ports]} {
+    puts [format "%s: %-14s %6s %8s  %s" $check ports arcs diff_ps "worst arc"]
+  }
+  foreach pattern $mode_ports {
+    if {![dict exists $named_worst $pattern]} {
+      puts [format "%s: %-14s %6d" $check $pattern 0]
+      continue
+    }
+    lassign [dict get $named_worst $pattern] difference kind port clock
+    puts [format "%s: %-14s %6d %+8.1f  %s %s (%s)" $check $pattern [dict get $named_count $pattern] $difference $kind $port $clock]
   }
   result [expr {![llength $missing]}] "every arc in both the model and the flat top" "([llength $missing]: [lrange $missing 0 4])"
   result [expr {![llength $outside]}] [format "every arc within %.1f ps of flat timing" $tolerance] "([llength $outside]: [lrange $outside 0 4])"

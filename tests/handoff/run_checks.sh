@@ -83,34 +83,81 @@ lef_check() {
         MAKE_TRACKS="$MAKE_TRACKS" PLACE_SITE="$PLACE_SITE" ROUTE_ROUNDS=4 $PNR_CMD tests/handoff/lef_parent.tcl
 }
 
-# Boundary arcs of the flat top at one corner; $1 log, $2 corner, $3 table
+# Constraints of one mode, and the ports that must have arcs in it; $1 func or shift
+mode_sdc() {
+    if [ "$1" = shift ]; then echo "$VALU_SHIFT_SDC"; else echo "$VALU_SDC"; fi
+}
+mode_ports() {
+    if [ "$1" = shift ]; then echo "scan_in* scan_out* scan_en"; fi
+}
+
+# Boundary arcs of the flat top in one mode at one corner; $1 log, $2 corner, $3 mode, $4 table
 flat_arcs() {
-    run_check liberty "$1" env NUM_CORES="$NUM_CORES" ARC_SIDE=flat ARC_TABLE="$3" FLAT_TOP=valu FLAT_MODE=func FLAT_CLOCKS="core_clk fab_clk" \
+    run_check liberty "$1" env NUM_CORES="$NUM_CORES" ARC_SIDE=flat ARC_TABLE="$4" ARC_PORTS="$(mode_ports "$3")" \
+        FLAT_TOP=valu FLAT_MODE="$3" FLAT_CLOCKS="core_clk fab_clk" \
         FLAT_CORNER="$(flat_corner "$2")" FLAT_REPORTS="$work/liberty" FLAT_LIBS="$(cell_libs "$2") $SRAM_LIBS" \
         FLAT_NETLISTS="$HANDOFF_DIR/valu.v $HANDOFF_DIR/valu_lane.v" FLAT_SPEF="$HANDOFF_DIR/valu_$2.spef" \
-        FLAT_BLOCK=valu_lane FLAT_BLOCK_COUNT=8 FLAT_BLOCK_SPEF="$HANDOFF_DIR/valu_lane.spef" FLAT_SDC="$VALU_SDC" \
+        FLAT_BLOCK=valu_lane FLAT_BLOCK_COUNT=8 FLAT_BLOCK_SPEF="$HANDOFF_DIR/valu_lane.spef" FLAT_SDC="$(mode_sdc "$3")" \
         $PNR_CMD tests/handoff/liberty_arcs.tcl
 }
 
-# Model arcs at one corner against the flat ones; $1 log, $2 corner, $3 model, $4 flat table
+# Model arcs in one mode at one corner against the flat ones; $1 log, $2 corner, $3 mode, $4 model, $5 flat table
 model_arcs() {
-    run_check liberty "$1" env NUM_CORES="$NUM_CORES" ARC_SIDE=model ARC_TABLE="${1%.log}.txt" ARC_REFERENCE="$4" \
-        ARC_TOLERANCE_PS="$ARC_TOLERANCE_PS" ARC_WORK="$work/liberty" FLAT_CORNER="$(flat_corner "$2")" \
-        FLAT_LIBS="$(cell_libs "$2")" MODEL_LIB="$3" MODEL_SDC="$HANDOFF_DIR/valu_func_$2.sdc" \
+    run_check liberty "$1" env NUM_CORES="$NUM_CORES" ARC_SIDE=model ARC_TABLE="${1%.log}.txt" ARC_REFERENCE="$5" \
+        ARC_PORTS="$(mode_ports "$3")" ARC_TOLERANCE_PS="$ARC_TOLERANCE_PS" ARC_WORK="$work/liberty" FLAT_CORNER="$(flat_corner "$2")" \
+        FLAT_LIBS="$(cell_libs "$2")" MODEL_LIB="$4" MODEL_SDC="$HANDOFF_DIR/valu_$3_$2.sdc" \
         MODEL_NETLIST="$HANDOFF_DIR/valu.v" $PNR_CMD tests/handoff/liberty_arcs.tcl
 }
 
-# Constraints on a parent; $1 log, $2 corner, $3 constraints
+# Constraints on a parent, with the model of their mode; $1 log, $2 corner, $3 mode, $4 constraints
 sdc_check() {
-    run_check sdc "$1" env NUM_CORES="$NUM_CORES" HANDOFF_SDC="$3" CELL_LIBS="$(cell_libs "$2")" \
-        MODEL_LIB="$HANDOFF_DIR/valu_$2.lib" MODEL_NETLIST="$HANDOFF_DIR/valu.v" SDC_WORK="$work/sdc" \
+    run_check sdc "$1" env NUM_CORES="$NUM_CORES" HANDOFF_SDC="$4" CELL_LIBS="$(cell_libs "$2")" \
+        MODEL_LIB="$HANDOFF_DIR/valu_$3_$2.lib" MODEL_NETLIST="$HANDOFF_DIR/valu.v" SDC_WORK="$work/sdc" \
         $PNR_CMD tests/handoff/sdc_parent.tcl
 }
 
-check=${1:?name a check: lef, liberty or sdc}
+# Shapes of an abstract against its outline; $1 log, $2 abstract
+outline_check() {
+    run_check lef "$1" python3 tests/handoff/lef_outline.py "$2" --tech "$TECH_LEF"
+}
+
+# Layout read back against the abstracts and the floorplan; $1 log, $2 layout
+gds_check() {
+    run_check gds "$1" "${PYTHON_EXE:-python3}" tests/handoff/gds_readback.py "$2" --lef "$HANDOFF_DIR/valu.lef" \
+        --tile-lef "$HANDOFF_DIR/valu_lane.lef" --placements "$FLOORPLAN_REPORT"
+}
+
+# Tile Liberty of one corner in the set; $1 SS or FF
+lane_lib() {
+    if [ -f "$HANDOFF_DIR/valu_lane_$1.lib" ]; then echo "$HANDOFF_DIR/valu_lane_$1.lib"; fi
+}
+
+# Netlist and parasitics of one level at one corner; $1 log, $2 valu or valu_lane, $3 corner, $4 netlist, $5 parasitics
+netlist_check() {
+    local lefs libs macros
+    if [ "$2" = valu ]; then
+        if [ -z "$(lane_lib "$3")" ]; then
+            echo "netlist: no tile Liberty valu_lane_$3.lib in $HANDOFF_DIR"
+            echo "netlist: FAIL"
+            return 1
+        fi
+        lefs="$TECH_LEF $SC_LEF $SRAM_LEFS $HANDOFF_DIR/valu_lane.lef"
+        libs="$(cell_libs "$3") $SRAM_LIBS $(lane_lib "$3")"
+        macros="valu_lane 8 fakeram7_64x256 8 fakeram_256x128 1"
+    else
+        lefs="$TECH_LEF $SC_LEF"
+        libs="$(cell_libs "$3")"
+        macros=""
+    fi
+    run_check netlist "$1" env NUM_CORES="$NUM_CORES" NETLIST_WORK="$work/netlist" NETLIST_TOP="$2" NETLIST_CORNER="$3" \
+        NETLIST="$4" NETLIST_SPEF="$5" NETLIST_ABSTRACT="$HANDOFF_DIR/$2.lef" NETLIST_LEFS="$lefs" NETLIST_LIBS="$libs" \
+        NETLIST_MACROS="$macros" $PNR_CMD tests/handoff/netlist_readback.tcl
+}
+
+check=${1:?name a check: lef, liberty, sdc, gds or netlist}
 start=$(date +%s)
 rm -rf "$work/$check" "$work/broken_$check"
-mkdir -p "$work/$check" "$work/broken_$check" "$work/lef" "$work/liberty" "$work/sdc"
+mkdir -p "$work/$check" "$work/broken_$check" "$work/lef" "$work/liberty" "$work/sdc" "$work/netlist"
 logs=$work/$check
 broken=$work/broken_$check
 
@@ -123,23 +170,44 @@ case $check in
         expect_failure "abstract with a closed track, a pin off track and VDD on M8" \
             "every free M7 track open|every signal pin on a parent track|every supply pin on M9|every net on its own free M7 track" \
             lef_check "$logs/lef_broken.log" "$broken/valu.lef"
+
+        for view in valu valu_lane; do
+            expect_pass "shapes of $view.lef inside its outline" outline_check "$logs/outline_$view.log" "$HANDOFF_DIR/$view.lef"
+        done
+
+        # Move one pin rectangle past the north edge
+        python3 tests/handoff/break_view.py outline "$HANDOFF_DIR/valu.lef" "$broken/valu_outline.lef" --pin op_valid || exit 1
+        expect_failure "abstract with op_valid 23 nm past the north edge" "every shape of valu inside its SIZE box|PIN op_valid on M4" \
+            outline_check "$logs/outline_broken.log" "$broken/valu_outline.lef"
         ;;
     liberty)
         for corner in SS FF; do
-            expect_pass "flat arcs at $corner" flat_arcs "$logs/flat_$corner.log" "$corner" "$logs/flat_$corner.txt"
-            expect_pass "model at $corner against flat timing" model_arcs "$logs/model_$corner.log" "$corner" \
-                "$HANDOFF_DIR/valu_$corner.lib" "$logs/flat_$corner.txt"
+            for mode in func shift; do
+                expect_pass "flat $mode arcs at $corner" flat_arcs "$logs/flat_${mode}_$corner.log" "$corner" "$mode" \
+                    "$logs/flat_${mode}_$corner.txt"
+                expect_pass "$mode model at $corner against flat timing" model_arcs "$logs/model_${mode}_$corner.log" "$corner" "$mode" \
+                    "$HANDOFF_DIR/valu_${mode}_$corner.lib" "$logs/flat_${mode}_$corner.txt"
+            done
         done
 
-        # Delay one output of the slow model
-        python3 tests/handoff/break_view.py liberty "$HANDOFF_DIR/valu_SS.lib" "$broken/valu_SS.lib" --pin ex_valid --delay 30 || exit 1
-        expect_failure "slow model with ex_valid 30 ps late" "every arc within" \
-            model_arcs "$logs/model_SS_broken.log" SS "$broken/valu_SS.lib" "$logs/flat_SS.txt"
+        # Delay one output of the slow functional model
+        python3 tests/handoff/break_view.py liberty "$HANDOFF_DIR/valu_func_SS.lib" "$broken/valu_func_SS.lib" --pin ex_valid --delay 30 || exit 1
+        expect_failure "slow func model with ex_valid 30 ps late" "every arc within" \
+            model_arcs "$logs/model_func_SS_broken.log" SS func "$broken/valu_func_SS.lib" "$logs/flat_func_SS.txt"
+
+        # Delay one scan output of the fast shift model, which would hide a hold miss at the parent's capture flop
+        python3 tests/handoff/break_view.py liberty "$HANDOFF_DIR/valu_shift_FF.lib" "$broken/valu_shift_FF.lib" --pin "scan_out[3]" --delay 30 || exit 1
+        expect_failure "fast shift model with scan_out[3] 30 ps late" "every arc within|output_min scan_out" \
+            model_arcs "$logs/model_shift_FF_broken.log" FF shift "$broken/valu_shift_FF.lib" "$logs/flat_shift_FF.txt"
+
+        # Read the functional model, which has no scan_en arcs, in the shift mode
+        expect_failure "func model read in the shift mode" "scan_en arcs of both kinds|every arc in both the model and the flat top" \
+            model_arcs "$logs/model_shift_SS_wrong.log" SS shift "$HANDOFF_DIR/valu_func_SS.lib" "$logs/flat_shift_SS.txt"
         ;;
     sdc)
         for corner in SS FF; do
             for mode in func shift; do
-                expect_pass "constraints of $mode at $corner on a parent" sdc_check "$logs/sdc_${mode}_$corner.log" "$corner" \
+                expect_pass "constraints of $mode at $corner on a parent" sdc_check "$logs/sdc_${mode}_$corner.log" "$corner" "$mode" \
                     "$HANDOFF_DIR/valu_${mode}_$corner.sdc"
             done
         done
@@ -147,10 +215,37 @@ case $check in
         # Refer a port to a register inside the block, and derate the SRAMs
         python3 tests/handoff/break_view.py sdc "$HANDOFF_DIR/valu_func_SS.sdc" "$broken/valu_func_SS.sdc" --pin op_valid || exit 1
         expect_failure "functional constraints naming the block's own objects" "loads with no missing object|carries no derate" \
-            sdc_check "$logs/sdc_broken.log" SS "$broken/valu_func_SS.sdc"
+            sdc_check "$logs/sdc_broken.log" SS func "$broken/valu_func_SS.sdc"
+        ;;
+    gds)
+        expect_pass "layout of valu read back" gds_check "$logs/gds.log" "$HANDOFF_DIR/valu.gds"
+
+        # Rename the top cell, then drop one tile
+        "${PYTHON_EXE:-python3}" tests/handoff/break_view.py gds "$HANDOFF_DIR/valu.gds" "$broken/valu_renamed.gds" --rename valu_top || exit 1
+        expect_failure "layout with the top cell renamed" "exactly one top cell, named valu" \
+            gds_check "$logs/gds_renamed.log" "$broken/valu_renamed.gds"
+        "${PYTHON_EXE:-python3}" tests/handoff/break_view.py gds "$HANDOFF_DIR/valu.gds" "$broken/valu_dropped.gds" --drop valu_lane || exit 1
+        expect_failure "layout with one tile dropped" "valu_lane placed exactly 8 times|u_lane0" \
+            gds_check "$logs/gds_dropped.log" "$broken/valu_dropped.gds"
+        ;;
+    netlist)
+        for corner in SS FF; do
+            expect_pass "valu.v with valu_$corner.spef" netlist_check "$logs/valu_$corner.log" valu "$corner" \
+                "$HANDOFF_DIR/valu.v" "$HANDOFF_DIR/valu_$corner.spef"
+            expect_pass "valu_lane.v with valu_lane.spef at $corner" netlist_check "$logs/valu_lane_$corner.log" valu_lane "$corner" \
+                "$HANDOFF_DIR/valu_lane.v" "$HANDOFF_DIR/valu_lane.spef"
+        done
+
+        # Remove the parasitics of one net, then name a cell that no library holds
+        python3 tests/handoff/break_view.py spef "$HANDOFF_DIR/valu_SS.spef" "$broken/valu_SS.spef" --net op_ready || exit 1
+        expect_failure "parasitics without net op_ready" "every net with a driver and a load has parasitics|op_ready" \
+            netlist_check "$logs/valu_SS_broken_spef.log" valu SS "$HANDOFF_DIR/valu.v" "$broken/valu_SS.spef"
+        python3 tests/handoff/break_view.py netlist "$HANDOFF_DIR/valu.v" "$broken/valu.v" --cell valu_lane || exit 1
+        expect_failure "netlist with an unknown cell" "valu links with no missing cell, pin or port|valu_lane_unknown" \
+            netlist_check "$logs/valu_broken_netlist.log" valu SS "$broken/valu.v" "$HANDOFF_DIR/valu_SS.spef"
         ;;
     *)
-        echo "handoff check: unknown check $check, one of lef, liberty, sdc"
+        echo "handoff check: unknown check $check, one of lef, liberty, sdc, gds, netlist"
         exit 2
         ;;
 esac
