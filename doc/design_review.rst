@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it, and the changed power grid of the top (rows R3) again later.
-Rows R4 are faults found in the design after its first sign-off. Each row gives the failing case, its severity, the fix now in the
-specification, and the test or run that covers it. A cover marked *not yet*
-has no run behind it so far.
+Rows R4 are faults found in the design after its first sign-off, and rows
+R5 faults in the hand-off set of release 1.0. Each row gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it. A cover marked *not yet* has no run behind it so far.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +238,33 @@ has no run behind it so far.
        starting utilization outside 57% to 59%.
      - floorplan check in CI (``tests/floorplan``) and ``make targets``
        (outline of both levels)
+   * - R5-1
+     - The rows of the top's two side strips started on the die's south and
+       north edges, so their rails, the via stacks to the M5 straps and the
+       edge cells reached 23 nm past the outline in the abstract and in the
+       GDS, where a parent's abutting shapes would short or break spacing.
+     - major
+     - The row pieces on those edges are removed, so the outermost rails
+       stand one row inside. The GDS merge stops on any shape past the die.
+     - ``make handoff-check`` (every shape of both abstracts inside SIZE;
+       the GDS box equal to SIZE), each failing on a broken copy; the GDS
+       merge stage of ``make valu-final``
+   * - R5-2
+     - The timing models described the functional mode only, so a parent
+       could not time its scan chains into and out of the block, nor
+       ``scan_en``.
+     - major
+     - A model of each mode at each corner, each from a session with one
+       corner loaded.
+     - ``make handoff-check`` (every arc of the four models against flat
+       timing of the same mode and corner; broken shift model and the
+       functional model read in shift both fail)
+   * - R5-3
+     - The GDS and the netlists of the hand-off set were copied and never
+       read back, so a renamed cell, a missing tile or a net without
+       parasitics would reach the parent unseen.
+     - minor
+     - The hand-off checks stream the GDS in and link both netlists with
+       their SPEF, as a parent would.
+     - ``make handoff-check`` (broken copies: renamed top cell, dropped
+       tile, SPEF without one net, unknown cell)
