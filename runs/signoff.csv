@@ -4,16 +4,16 @@ valu,bench_ops_per_cycle,1
 valu,cell_area_um2,3861.79
 valu,core_area_um2,83968.7
 valu,die_area_um2,84967.1
-valu,excepted_endpoints,13367
+valu,excepted_endpoints,13388
 valu,exceptions,18
-valu,hold_slack_ns,0.011057
+valu,hold_slack_ns,0.009595
 valu,max_delays_ns,9.6875
 valu,period_ns,0.9375
-valu,power_mw,108.918
-valu,setup_slack_ns,0.044647
+valu,power_mw,109.117
+valu,setup_slack_ns,0.02456
 valu,synth_cells,12833
-valu,timed_endpoints,33791
-valu,wire_length_um,1.02375e+06
+valu,timed_endpoints,33812
+valu,wire_length_um,1.02775e+06
 valu_lane,cell_area_um2,2293
 valu_lane,core_area_um2,3389.41
 valu_lane,die_area_um2,3448.81
