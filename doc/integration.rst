@@ -9,8 +9,8 @@ top. The ports and their behaviour are in the interface guide
 (*Jadraque-VALU interface*), and the plan with its floorplan and clocking is
 in the specification (*Jadraque-VALU specification*).
 
-Figures in this guide come from the whole sign-off of the release (see the
-run record *Release 1.0*). Every figure that rests on the SRAMs' timing or
+Figures in this guide come from the whole sign-off of release 1.0.1 (see
+the run record *Release 1.0.1*). Every figure that rests on the SRAMs' timing or
 power is an estimate, because the kit's SRAM views are typical only.
 
 Views
@@ -179,10 +179,10 @@ straps at least that densely.
      - 0.21%
    * - static drop of the top, VDD and VSS
      - 1.5% of the supply
-     - 1.30% and 1.19%
+     - 1.11% and 1.19%
    * - power at the sustained workload, typical corner
      - reported
-     - 108.9 mW, of which 94.3 mW are the SRAM estimates (3 mW for each
+     - 109.1 mW, of which 94.3 mW are the SRAM estimates (3 mW for each
        register SRAM, 2 mW for the uniform SRAM) and the tiles
 
 The two levels' drops add, so the macro takes up to 2% of the supply from
@@ -205,17 +205,17 @@ give at the clock pins.
      - Insertion delay, FF
      - Skew inside the macro
    * - ``core_clk``
-     - 580.5 ps (target 595 ps, within 50 ps)
-     - 331.8 ps
-     - 49.8 ps at the top's registers; 74.4 ps over the registers and SRAM
+     - 607.0 ps (target 595 ps, within 50 ps)
+     - 336.1 ps
+     - 43.5 ps at the top's registers; 53.2 ps over the registers and SRAM
        clock pins of both levels
    * - ``fab_clk``
-     - 68.3 ps
-     - 36.9 ps
+     - 64.9 ps
+     - 34.3 ps
      - under 2 ps
 
-The tiles' registers arrive about 10 ps before the top's, and the SRAM
-clock pins up to 57 ps after, all within the specification's 100 ps of skew.
+The tiles' registers arrive about 5 ps before the top's, and the SRAM
+clock pins up to 39 ps after, all within the specification's 100 ps of skew.
 
 Port budgets
 ------------
@@ -243,17 +243,19 @@ sign-off.
      - both, in ``shift``
      - 1.0 ns at 200 MHz
 
-The macro's sign-off meets these with setup slack of 44.6 ps at SS and hold
-slack of 11.1 ps at FF. Note that it credits each port path with the clock
+The macro's sign-off meets these with setup slack of 24.6 ps at SS and hold
+slack of 9.6 ps at FF. Note that it credits each port path with the clock
 path that it shares with the reference register inside the macro. Your
-timing of the models can't give that credit, so on the export port the
-models with their SDC show up to 16 ps less setup slack at SS than the
-macro's own sign-off does. Time those paths flat if your margin is smaller.
+timing of the models can't give that credit. On the export port of
+release 1.0 the models with their SDC showed up to 16 ps less setup slack at
+SS than the macro's own sign-off did; this was not measured again on release
+1.0.1. Time those paths flat if your margin is smaller.
 
 The reset and clock-crossing bounds in the SDC are ``set_max_delay
 -ignore_clock_latency`` paths. A timing model's arcs include the clock
-latency, so in your timing these bounds are about 560 ps looser than in the
-macro's own sign-off, where they are met.
+latency, so in your timing these bounds are looser than in the macro's own
+sign-off, where they are met, by about the clock insertion delay (560 ps in
+release 1.0).
 
 Resets
 ------

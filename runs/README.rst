@@ -141,3 +141,25 @@ routing overflow. A dash means the stage did not produce the figure.
      - 0
      - tile 2,293, top 3,862 (top logic)
      - Release 1.0
+   * - top with the edge rows removed, whole sign-off with ``--release`` on the working tree (FAIL on record alone: setup and excepted endpoints moved)
+     - 87953d8
+     - top
+     - GDS, sign-off
+     - +24.6 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 3,880 (top logic)
+     - Release 1.0.1
+   * - ``make signoff RELEASE=1`` from a clean checkout beside the locked limits: release 1.0.1 (PASS, PASS with ``--release``), shift models, hand-off set read back
+     - 09d8335
+     - tile and top
+     - GDS, sign-off, hand-off set
+     - tile +22.1, top +24.6 (sign-off)
+     - 0
+     - tile +7.4, top +9.6 (sign-off)
+     - tile 0, top 0
+     - 0
+     - tile 2,293, top 3,880 (top logic)
+     - Release 1.0.1
