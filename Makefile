@@ -11,6 +11,8 @@ include tools/fourstate.mk
 include flow/valu.mk
 include flow/handoff.mk
 include tests/targets/targets.mk
+include flow/eco.mk
+include flow/eco_checks.mk
 
 # Design
 VERILOG_FILES    = $(sort $(wildcard rtl/valu_lane*.sv)) rtl/valu_clock_gate.sv

@@ -2,12 +2,12 @@
 
 CI_JOBS ?= 8
 
-.PHONY: ci ci-model ci-bench ci-valu ci-checks
+.PHONY: ci ci-model ci-bench ci-eco1 ci-valu ci-checks
 
 # Run every part, stop at the first failure
 ci:
 	@start=$$(date +%s); \
-	for part in ci-model ci-bench ci-lane lane-views ci-valu ci-checks; do \
+	for part in ci-model ci-bench ci-eco1 ci-lane lane-views ci-valu ci-checks; do \
 	  echo "ci: $$part"; \
 	  if ! $(MAKE) --no-print-directory $$part; then \
 	    echo "ci: FAILED in $$part after $$(( $$(date +%s) - start )) s"; exit 1; \
@@ -24,6 +24,11 @@ ci-bench:
 	signoff run signoff/valu_lane.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench_valu_lane
 	signoff run signoff/valu.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench_valu
 
+# The ECO's patches on copies of the RTL and bench, and its bench
+ci-eco1:
+	$(MAKE) --no-print-directory eco1-sources
+	signoff run signoff/valu_eco1.toml -j $(CI_JOBS) --only lock,design,bench --out build/signoff/ci_bench_valu_eco1
+
 # Top synthesis, early sign-off of its netlist, and its placement
 ci-valu:
 	$(MAKE) --no-print-directory valu-clean
@@ -33,9 +38,11 @@ ci-valu:
 
 # Scan shift through the routed tile, reset from unknown values on the
 # routed tile and the synthesized top, the top bench in four states, and the
-# own target scripts, each against a broken copy as well
+# own target scripts, each against a broken copy as well, and the ECO's cone
+# comparison on the real netlists and on broken copies
 ci-checks:
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xprop-sim
 	$(MAKE) --no-print-directory bench-four-state-check
 	$(MAKE) --no-print-directory targets-check
+	$(MAKE) --no-print-directory eco1-cones-check

@@ -11,10 +11,14 @@ SIGNOFF_JOBS ?= 4
 RELEASE ?= 0
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
-SIGNOFF_STEPS = lane-views signoff-lane valu-final valu-image-route signoff-valu handoff handoff-check \
-  targets flat-timing scan-sim scan-sim-valu xprop-sim bench-four-state
+# Release 1.0.1 is rebuilt and signed off first, then the ECO is made on its
+# routed top and signed off with the release bars. The own scripts run on the
+# ECO's layout, which is the shipped design from release 1.1 on.
+SIGNOFF_STEPS = lane-views signoff-lane valu-final valu-image-route signoff-valu \
+  eco1 signoff-eco1 eco1-handoff eco1-handoff-check eco1-targets eco1-flat-timing \
+  scan-sim eco1-scan-sim-valu eco1-xprop-sim eco1-bench-four-state
 
-.PHONY: signoff signoff-lane signoff-valu
+.PHONY: signoff signoff-lane signoff-valu signoff-eco1
 
 signoff:
 	@start=$$(date +%s); failed=""; \
@@ -31,3 +35,6 @@ signoff-lane:
 
 signoff-valu:
 	signoff run signoff/valu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/valu
+
+signoff-eco1:
+	signoff run signoff/valu_eco1.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/valu_eco1
