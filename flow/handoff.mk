@@ -93,7 +93,7 @@ handoff:
 	@cd $(HANDOFF_DIR) && for file in *; do \
 	  case " $(HANDOFF_SET) manifest.txt " in *" $$file "*) ;; *) echo "handoff: note that $(HANDOFF_DIR)/$$file is not in the set";; esac; \
 	done
-	@{ echo "# Jadraque-VALU hand-off set"; \
+	@{ echo "# Jadraque-VALU hand-off set"; $(if $(HANDOFF_RELEASE),echo "# release $(HANDOFF_RELEASE)";) \
 	  echo "# commit $$(git rev-parse HEAD)"; \
 	  changes=$$(git status --porcelain --untracked-files=no | wc -l); \
 	  if [ "$$changes" -eq 0 ]; then echo "# working tree clean"; \

@@ -4,8 +4,8 @@ include tools/netlist_sim.mk
 
 NETLIST_SIM_WORK   = build/netlist_sim
 LANE_NETLIST       = build/valu_lane/8_final.v
-VALU_NETLIST      ?= build/valu/8_final.v
-VALU_SYNTH_NETLIST = build/valu/1_synth.v
+VALU_NETLIST      ?= $(VALU_RESULTS)/8_final.v
+VALU_SYNTH_NETLIST = $(VALU_RESULTS)/1_synth.v
 export NETLIST_SIM_WORK LANE_NETLIST VALU_NETLIST VALU_SYNTH_NETLIST
 
 .PHONY: scan-sim scan-sim-valu xprop-sim

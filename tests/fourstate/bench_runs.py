@@ -7,14 +7,11 @@ import json
 import os
 import sys
 
-# The SRAM access monitor, bound into the bench as in its extra bench in sign-off
-MONITOR = "tb/valu_sram_monitor.sv"
-
 
 def main():
     parser = argparse.ArgumentParser(description="List the four-state runs and write the file list")
     parser.add_argument("--design", default="designs/valu.json")
-    parser.add_argument("--rtl", default="", help="folder that replaces rtl/ (a broken copy)")
+    parser.add_argument("--rtl", default="", help="folder that replaces the design's RTL folder (a broken copy)")
     parser.add_argument("--cells", required=True, help="the kit's sequential cell models")
     parser.add_argument("--files", required=True, help="file list to write")
     parser.add_argument("--runs", required=True, help="run list to write")
@@ -25,24 +22,28 @@ def main():
     with open(arguments.design) as handle:
         design = json.load(handle)
     bench = design["bench"]
+    rtl_folders = {os.path.dirname(pattern) for pattern in design["files"]}
+
+    # The SRAM access monitor, bound into the bench as in its extra bench in sign-off
+    monitor = os.path.join(os.path.dirname(bench["files"][0]), "valu_sram_monitor.sv")
 
     # Sources: RTL, macro models, kit cells, bench, monitor
     sources = []
     for pattern in design["files"]:
-        if arguments.rtl and pattern.startswith("rtl/"):
-            pattern = os.path.join(arguments.rtl, pattern[len("rtl/"):])
+        if arguments.rtl:
+            pattern = os.path.join(arguments.rtl, os.path.basename(pattern))
         sources += sorted(glob.glob(pattern))
     for macro in design["macros"]:
         model = macro["model"]
-        if not model.startswith("rtl/"):
+        if os.path.dirname(model) not in rtl_folders:
             sources.append(model)
     if not sources:
         print("four-state: no RTL found")
         return 1
     lines = ["-I " + folder for folder in bench["inc"]]
     lines.append("-v " + arguments.cells)
-    lines += sources + bench["files"] + [MONITOR]
-    for path in [arguments.cells] + sources + bench["files"] + [MONITOR]:
+    lines += sources + bench["files"] + [monitor]
+    for path in [arguments.cells] + sources + bench["files"] + [monitor]:
         if not os.path.isfile(path):
             print("four-state: missing " + path)
             return 1

@@ -2,6 +2,8 @@
 """Broken RTL copies for the four-state checks"""
 
 import argparse
+import json
+import os
 import re
 import shutil
 import sys
@@ -33,11 +35,16 @@ def main():
     parser = argparse.ArgumentParser(description="Copy the RTL with one fault planted")
     parser.add_argument("fault", choices=sorted(FAULTS))
     parser.add_argument("output", help="folder to write")
-    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--design", default="designs/valu.json", help="design whose RTL folder is copied")
+    parser.add_argument("--rtl", default="", help="RTL folder, in place of the design's")
     arguments = parser.parse_args()
 
+    rtl = arguments.rtl
+    if not rtl:
+        with open(arguments.design) as handle:
+            rtl = os.path.dirname(json.load(handle)["files"][0])
     shutil.rmtree(arguments.output, ignore_errors=True)
-    shutil.copytree(arguments.rtl, arguments.output)
+    shutil.copytree(rtl, arguments.output)
     for name, pattern, replacement, count in FAULTS[arguments.fault]:
         path = "%s/%s" % (arguments.output, name)
         with open(path) as handle:

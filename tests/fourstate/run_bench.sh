@@ -7,6 +7,7 @@ python=${PYTHON:-python3}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Read the options
+design=${FOURSTATE_DESIGN:-designs/valu.json}
 work=${FOURSTATE_WORK:-build/fourstate}/bench
 rtl=""
 only=""
@@ -40,13 +41,13 @@ mkdir -p "$work/runs"
 start=$(date +%s)
 
 # List the runs and the sources
-if ! "$python" tests/fourstate/bench_runs.py --rtl "$rtl" --cells "$cells" --files "$work/files.f" \
+if ! "$python" tests/fourstate/bench_runs.py --design "$design" --rtl "$rtl" --cells "$cells" --files "$work/files.f" \
     --runs "$work/runs.txt" --random-seeds "$seeds" --only "$only"; then
     echo "four-state: FAIL"
     exit 1
 fi
 total=$(wc -l < "$work/runs.txt")
-echo "four-state: $total runs, $jobs at a time, logs in $work/runs"
+echo "four-state: $total runs of $design, $jobs at a time, logs in $work/runs"
 
 # Run one row: name, start (x or a seed), plusargs
 run_one() {

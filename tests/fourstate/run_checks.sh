@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 python=${PYTHON:-python3}
 work=${FOURSTATE_WORK:-build/fourstate}
+design=${FOURSTATE_DESIGN:-designs/valu.json}
 jobs=4
 while [ $# -gt 0 ]; do
     case $1 in
@@ -31,7 +32,7 @@ broken() {
     local fault=$1 only=$2 message=$3 folder="$work/$1"
     echo "four-state check: broken copy $fault, runs $only"
     mkdir -p "$folder"
-    if ! "$python" tests/fourstate/break_rtl.py "$fault" "$folder/rtl"; then
+    if ! "$python" tests/fourstate/break_rtl.py "$fault" "$folder/rtl" --design "$design"; then
         echo "four-state check: could not make the broken copy $fault"
         status=1
         return
