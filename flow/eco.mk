@@ -39,13 +39,19 @@ eco1-synth: eco1-sources
 	@$(MAKE) --no-print-directory valu-synth VALU_RESULTS=$(ECO1_RESULTS) VALU_VERILOG='$(ECO1_VERILOG)'
 
 # Changed cones, from the released and the patched synthesis
-# Each netlist is read into the layout tool and written out as a list of cells and pins.
+# Each netlist is read into the layout tool and written out as a list of cells
+# and pins. Synthesis restructures far more cones than the patch changes, so
+# the comparison is by function: random simulation finds most changed
+# registers, and an SMT solver settles every restructured cone that
+# simulation could not tell apart (three address registers of the slave on the
+# first run).
+ECO1_SOLVER ?= z3
 ECO1_DUMP_ENV = env TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' VALU_MACRO_LEF='$(SRAM_LEF) $(LANE_LEF)'
 
 eco1-cones: eco1-synth
 	$(call valu_stage,eco_dump_released,$(ECO1_START)/1_synth.v flow/eco/netlist_dump.tcl,$(LANE_LEF),$(ECO1_RESULTS)/released.dump,$(ECO1_DUMP_ENV) DUMP_NETLIST=$(ECO1_START)/1_synth.v DUMP_FILE=$(ECO1_RESULTS)/released.dump $(PNR_CMD) flow/eco/netlist_dump.tcl)
 	$(call valu_stage,eco_dump_patched,$(ECO1_RESULTS)/1_synth.v flow/eco/netlist_dump.tcl,$(LANE_LEF),$(ECO1_RESULTS)/patched.dump,$(ECO1_DUMP_ENV) DUMP_NETLIST=$(ECO1_RESULTS)/1_synth.v DUMP_FILE=$(ECO1_RESULTS)/patched.dump $(PNR_CMD) flow/eco/netlist_dump.tcl)
-	$(call valu_stage,eco_cones,$(ECO1_RESULTS)/released.dump $(ECO1_RESULTS)/patched.dump flow/eco/cone_diff.py,$(LIB_FILES),$(ECO1_RESULTS)/eco_patch.tcl,python3 flow/eco/cone_diff.py $(ECO1_RESULTS)/released.dump $(ECO1_RESULTS)/patched.dump --patch $(ECO1_RESULTS)/eco_patch.tcl --report $(ECO1_REPORTS)/eco_cones.rpt --liberty $(LIB_FILES))
+	$(call valu_stage,eco_cones,$(ECO1_RESULTS)/released.dump $(ECO1_RESULTS)/patched.dump flow/eco/cone_diff.py,$(LIB_FILES),$(ECO1_RESULTS)/eco_patch.tcl,python3 flow/eco/cone_diff.py $(ECO1_RESULTS)/released.dump $(ECO1_RESULTS)/patched.dump --patch $(ECO1_RESULTS)/eco_patch.tcl --report $(ECO1_REPORTS)/eco_cones.rpt --miter $(ECO1_RESULTS)/eco_miter.smt2 --solver $(ECO1_SOLVER) --liberty $(LIB_FILES))
 
 # The ECO on the released routed top
 # The released top must be built first (make valu-final).

@@ -18,10 +18,13 @@ sdc = ["constraints/valu_shift.sdc"]
 
 # Layout
 
+[vars]
+eco = "build/eco1"
+
 [files]
-synth = "build/eco1/1_synth.v"
-def = "build/eco1/8_final.def"
-gds = "build/eco1/8_final.gds"
+synth = "$eco/1_synth.v"
+def = "$eco/8_final.def"
+gds = "$eco/8_final.gds"
 
 # Changes against the released routed top
 
@@ -59,15 +62,17 @@ except = [
   "_20818_", "_20819_", "_20820_", "_20821_", "_20822_", "_20823_",
   "_20824_", "_20825_", "_20826_", "_20827_", "_20828_", "_20829_",
   "_20830_", "_20831_", "_20832_", "_20833_", "_20834_", "_20835_",
-  "_20836_", "_20837_", "_20838_", "_23467_", "_23468_", "_24140_",
-  "_24145_", "_24146_", "_24147_", "_24194_", "rebuffer13303", "rebuffer13304",
-  "rebuffer13692", "rebuffer3393", "rebuffer3394", "rebuffer3395", "rebuffer3397", "rebuffer3398",
-  "rebuffer3399", "rebuffer3450", "u_counters.events[5]$_SDFF_PP0_", "u_counters.export_hold_cycles[0]$_DFF_P_", "u_counters.export_hold_cycles[10]$_DFF_P_", "u_counters.export_hold_cycles[11]$_DFF_P_",
-  "u_counters.export_hold_cycles[12]$_DFF_P_", "u_counters.export_hold_cycles[13]$_DFF_P_", "u_counters.export_hold_cycles[14]$_DFF_P_", "u_counters.export_hold_cycles[15]$_DFF_P_", "u_counters.export_hold_cycles[16]$_DFF_P_", "u_counters.export_hold_cycles[17]$_DFF_P_",
-  "u_counters.export_hold_cycles[18]$_DFF_P_", "u_counters.export_hold_cycles[19]$_DFF_P_", "u_counters.export_hold_cycles[1]$_DFF_P_", "u_counters.export_hold_cycles[20]$_DFF_P_", "u_counters.export_hold_cycles[21]$_DFF_P_", "u_counters.export_hold_cycles[22]$_DFF_P_",
-  "u_counters.export_hold_cycles[23]$_DFF_P_", "u_counters.export_hold_cycles[24]$_DFF_P_", "u_counters.export_hold_cycles[25]$_DFF_P_", "u_counters.export_hold_cycles[26]$_DFF_P_", "u_counters.export_hold_cycles[27]$_DFF_P_", "u_counters.export_hold_cycles[28]$_DFF_P_",
-  "u_counters.export_hold_cycles[29]$_DFF_P_", "u_counters.export_hold_cycles[2]$_DFF_P_", "u_counters.export_hold_cycles[30]$_DFF_P_", "u_counters.export_hold_cycles[31]$_DFF_P_", "u_counters.export_hold_cycles[3]$_DFF_P_", "u_counters.export_hold_cycles[4]$_DFF_P_",
-  "u_counters.export_hold_cycles[5]$_DFF_P_", "u_counters.export_hold_cycles[6]$_DFF_P_", "u_counters.export_hold_cycles[7]$_DFF_P_", "u_counters.export_hold_cycles[8]$_DFF_P_", "u_counters.export_hold_cycles[9]$_DFF_P_",
+  "_20836_", "_20837_", "_20838_", "_23461_", "_23463_", "_23464_",
+  "_23465_", "_23467_", "_23468_", "_23470_", "_23471_", "_23473_",
+  "_23474_", "_24140_", "_24145_", "_24146_", "_24147_", "_24194_",
+  "rebuffer13303", "rebuffer13304", "rebuffer13692", "rebuffer3393", "rebuffer3394", "rebuffer3395",
+  "rebuffer3397", "rebuffer3398", "rebuffer3399", "rebuffer3450", "u_counters.events[5]$_SDFF_PP0_", "u_counters.export_hold_cycles[0]$_DFF_P_",
+  "u_counters.export_hold_cycles[10]$_DFF_P_", "u_counters.export_hold_cycles[11]$_DFF_P_", "u_counters.export_hold_cycles[12]$_DFF_P_", "u_counters.export_hold_cycles[13]$_DFF_P_", "u_counters.export_hold_cycles[14]$_DFF_P_", "u_counters.export_hold_cycles[15]$_DFF_P_",
+  "u_counters.export_hold_cycles[16]$_DFF_P_", "u_counters.export_hold_cycles[17]$_DFF_P_", "u_counters.export_hold_cycles[18]$_DFF_P_", "u_counters.export_hold_cycles[19]$_DFF_P_", "u_counters.export_hold_cycles[1]$_DFF_P_", "u_counters.export_hold_cycles[20]$_DFF_P_",
+  "u_counters.export_hold_cycles[21]$_DFF_P_", "u_counters.export_hold_cycles[22]$_DFF_P_", "u_counters.export_hold_cycles[23]$_DFF_P_", "u_counters.export_hold_cycles[24]$_DFF_P_", "u_counters.export_hold_cycles[25]$_DFF_P_", "u_counters.export_hold_cycles[26]$_DFF_P_",
+  "u_counters.export_hold_cycles[27]$_DFF_P_", "u_counters.export_hold_cycles[28]$_DFF_P_", "u_counters.export_hold_cycles[29]$_DFF_P_", "u_counters.export_hold_cycles[2]$_DFF_P_", "u_counters.export_hold_cycles[30]$_DFF_P_", "u_counters.export_hold_cycles[31]$_DFF_P_",
+  "u_counters.export_hold_cycles[3]$_DFF_P_", "u_counters.export_hold_cycles[4]$_DFF_P_", "u_counters.export_hold_cycles[5]$_DFF_P_", "u_counters.export_hold_cycles[6]$_DFF_P_", "u_counters.export_hold_cycles[7]$_DFF_P_", "u_counters.export_hold_cycles[8]$_DFF_P_",
+  "u_counters.export_hold_cycles[9]$_DFF_P_",
 ]
 # End of the except list
 

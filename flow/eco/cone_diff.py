@@ -3,6 +3,8 @@
 
 import argparse
 import gzip
+import hashlib
+import subprocess
 import random
 import re
 import sys
@@ -83,6 +85,7 @@ class Netlist:
                     sys.exit(f'{path}: two registers or macros named {key}')
                 self.keys[key] = name
         self.memo = {}
+        self.hashes = {}
 
     def is_leaf(self, name):
         cell = self.cells[name]
@@ -130,6 +133,54 @@ class Netlist:
             self.memo[current] = eval(function, {}, values) & mask
         return self.memo[net]
 
+    def signature(self, net):
+        """Hash of the whole cone behind a net, down to registers, macros, ports and constants."""
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.hashes:
+                continue
+            source = self.source(current)
+            if source[0] != 'gate':
+                self.hashes[current] = hashlib.sha1(repr(source).encode()).hexdigest()
+                continue
+            cell = self.cells[source[1]]
+            inputs = sorted((pin, net_in) for pin, (direction, net_in) in cell['pins'].items() if direction != 'OUTPUT')
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((net_in, False) for _, net_in in inputs if net_in not in self.hashes)
+                continue
+            text = repr((cell['master'], source[2], [(pin, self.hashes[net_in]) for pin, net_in in inputs]))
+            self.hashes[current] = hashlib.sha1(text.encode()).hexdigest()
+        return self.hashes[net]
+
+    def smt(self, net, prefix, functions, lines, defined):
+        """Define a net and its cone as SMT-LIB Booleans, with leaves shared by name."""
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            name = f'{prefix}{current}'
+            if name in defined:
+                continue
+            source = self.source(current)
+            if source[0] != 'gate':
+                defined[name] = leaf_term(source, lines, defined)
+                continue
+            cell = self.cells[source[1]]
+            inputs = {pin: net_in for pin, (direction, net_in) in cell['pins'].items() if direction != 'OUTPUT'}
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((net_in, False) for net_in in inputs.values() if f'{prefix}{net_in}' not in defined)
+                continue
+            text = functions.get((cell['master'], source[2]))
+            if text is None:
+                sys.exit(f'no function for {cell["master"]}/{source[2]}')
+            term = smt_expression(text, {pin: defined[f'{prefix}{net_in}'] for pin, net_in in inputs.items()})
+            symbol = f'n{len(defined)}'
+            lines.append(f'(define-fun {symbol} () Bool {term})')
+            defined[name] = symbol
+        return defined[f'{prefix}{net}']
+
     def sinks(self):
         """Every input pin of a register or macro, and every output port, with the net it reads."""
         result = {}
@@ -141,6 +192,69 @@ class Netlist:
             if direction == 'OUTPUT' and net:
                 result[('port', name)] = net
         return result
+
+
+def leaf_term(source, lines, defined):
+    """One shared SMT-LIB constant for each register output, macro pin, port or constant."""
+    if source[0] == 'const':
+        return 'true' if source[1] == 'HI' else 'false'
+    key = ('leaf',) + tuple(source)
+    if key not in defined:
+        symbol = f'l{len(defined)}'
+        lines.append(f'(declare-const {symbol} Bool)')
+        defined[key] = symbol
+    return defined[key]
+
+
+def smt_expression(text, values):
+    """Turn a Liberty function into an SMT-LIB term."""
+    tokens = re.findall(r'[A-Za-z_]\w*|[01]|[!*+^()&|~]', text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token in ('!', '~'):
+            return f'(not {primary()})'
+        if token == '(':
+            term = disjunction()
+            if take() != ')':
+                sys.exit(f'unbalanced function {text}')
+            return term
+        if token == '0':
+            return 'false'
+        if token == '1':
+            return 'true'
+        if token not in values:
+            sys.exit(f'function {text} names an unknown pin {token}')
+        return values[token]
+
+    def conjunction():
+        terms = [primary()]
+        while peek() in ('*', '&', '^'):
+            operator = take()
+            term = primary()
+            terms = [f'(xor {terms[-1] if len(terms) == 1 else "(and " + " ".join(terms) + ")"} {term})'] if operator == '^' else terms + [term]
+        return terms[0] if len(terms) == 1 else f'(and {" ".join(terms)})'
+
+    def disjunction():
+        terms = [conjunction()]
+        while peek() in ('+', '|'):
+            take()
+            terms.append(conjunction())
+        return terms[0] if len(terms) == 1 else f'(or {" ".join(terms)})'
+
+    term = disjunction()
+    if position != len(tokens):
+        sys.exit(f'unparsed function {text}')
+    return term
 
 
 def tcl(value):
@@ -158,6 +272,7 @@ def tcl(value):
 def read_functions(paths):
     """Output functions of every cell, as Python expressions on integers."""
     functions = {}
+    texts = {}
     for path in paths:
         opener = gzip.open if path.endswith('.gz') else open
         cell = pin = None
@@ -177,7 +292,8 @@ def read_functions(paths):
                     if not re.fullmatch(r'[\w\s~&|()^]*', text):
                         sys.exit(f'{path}: cell {cell} pin {pin}: unparsed function {match.group(1)}')
                     functions[(cell, pin)] = compile(text, f'{cell}/{pin}', 'eval')
-    return functions
+                    texts[(cell, pin)] = match.group(1)
+    return functions, texts
 
 
 def main():
@@ -189,6 +305,9 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--patterns', type=int, default=1 << 20)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--miter', required=True)
+    parser.add_argument('--solver', default='z3')
+    parser.add_argument('--timeout', type=int, default=1800)
     options = parser.parse_args()
 
     released = Netlist(options.released)
@@ -199,7 +318,7 @@ def main():
     # A sink that differs on any pattern has changed. One that never differs is
     # taken as unchanged here; the equivalence check of the final netlist against
     # the patched synthesis proves it.
-    functions = read_functions(options.liberty)
+    functions, texts = read_functions(options.liberty)
     mask = (1 << options.patterns) - 1
     generator = random.Random(options.seed)
     leaf_values = {}
@@ -218,7 +337,30 @@ def main():
             continue
         if patched.value(net, functions, leaves, mask) != released.value(old_sinks[sink], functions, leaves, mask):
             changed.append(sink)
-    print(f'ECO cones: {len(new_sinks)} sinks compared on {options.patterns} random patterns', flush=True)
+    print(f'ECO cones: {len(new_sinks)} sinks compared on {options.patterns} random patterns, {len(changed)} differ', flush=True)
+
+    # Prove the sinks that no pattern told apart
+    # A cone with the same structure is the same function. Every other one is
+    # handed to an SMT solver as a miter, and a sink is taken as unchanged only
+    # on an unsat answer.
+    candidates = [sink for sink, net in sorted(new_sinks.items())
+                  if sink not in changed and released.signature(old_sinks[sink]) != patched.signature(net)]
+    lines = ['(set-option :produce-models false)']
+    defined = {}
+    checks = []
+    for sink in candidates:
+        old_term = released.smt(old_sinks[sink], 'r:', texts, lines, defined)
+        new_term = patched.smt(new_sinks[sink], 'p:', texts, lines, defined)
+        checks.append(f'(push 1)\n(assert (xor {old_term} {new_term}))\n(check-sat)\n(pop 1)')
+    with open(options.miter, 'w') as stream:
+        stream.write('\n'.join(lines + checks) + '\n')
+    result = subprocess.run([options.solver, '-smt2', f'-T:{options.timeout}', options.miter], capture_output=True, text=True)
+    answers = result.stdout.split()
+    if len(answers) != len(candidates) or any(answer not in ('sat', 'unsat') for answer in answers):
+        sys.exit(f'the solver left {len(candidates)} proofs undecided (exit {result.returncode}): {result.stdout[-300:]} {result.stderr[-300:]}')
+    proved_changed = [sink for sink, answer in zip(candidates, answers) if answer == 'sat']
+    changed = sorted(changed + proved_changed)
+    print(f'ECO cones: {len(candidates)} restructured sinks proved, {len(proved_changed)} of them changed', flush=True)
     removed = sorted(key for key in released.keys if key not in patched.keys)
     added = sorted(key for key in patched.keys if key not in released.keys)
     for key in added:

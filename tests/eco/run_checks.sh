@@ -11,7 +11,7 @@ status=0
 # Run the comparison and report whether it failed as expected
 run_case() {
   local name=$1 expect=$2 released=$3 patched=$4 patterns=${5:-4096}
-  if python3 flow/eco/cone_diff.py $released $patched --patch $work/$name.tcl --report $work/$name.rpt --liberty $libs --patterns $patterns > $work/$name.log 2>&1; then
+  if python3 flow/eco/cone_diff.py $released $patched --patch $work/$name.tcl --report $work/$name.rpt --miter $work/$name.smt2 --liberty $libs --patterns $patterns > $work/$name.log 2>&1; then
     outcome=pass
   else
     outcome=fail
@@ -39,6 +39,13 @@ run_case garbled fail $results/released.dump $work/garbled.dump
 register=$(grep -m 1 '^I {u_counters.ops' $results/patched.dump | cut -d' ' -f2-2)
 awk -v name="$register" '$1 == "I" { skip = ($2 == name) } !skip' $results/patched.dump > $work/removed.dump
 run_case removed fail $results/released.dump $work/removed.dump
+
+# Stop the solver before it can answer
+if python3 flow/eco/cone_diff.py $results/released.dump $results/patched.dump --patch $work/timeout.tcl --report $work/timeout.rpt --miter $work/timeout.smt2 --liberty $libs --patterns 4096 --timeout 1 > $work/timeout.log 2>&1; then
+  echo "eco check: a solver stopped at once passed, expected to fail"; status=1
+else
+  echo "eco check: timeout failed as expected ($(tail -c 120 $work/timeout.log | tr '\n' ' '))"
+fi
 
 # Give a net a second driver
 awk '/^I / { cell++ } $1 == "P" && $3 == "OUTPUT" && cell == 5000 && !done { $4 = "core_clk"; done = 1 } { print }' $results/patched.dump > $work/two_drivers.dump
