@@ -245,7 +245,8 @@ with a two-cycle ERROR response. ``ahb_haddr[11:0]`` is decoded in full.
      - write
      - core
      -
-     - writing 1 to bit 0 clears the six counters
+     - writing 1 to bit 0 clears the counters (six, and seven from release
+       1.1)
    * - 0x020
      - ``OPS``
      - read
@@ -282,6 +283,14 @@ with a two-cycle ERROR response. ``ahb_haddr[11:0]`` is decoded in full.
      - core
      - 0
      - cycles held by SRAM slots and the tile entry
+   * - 0x038
+     - ``EX_HOLD``
+     - read
+     - core
+     - 0
+     - from release 1.1: cycles in which ``ex_valid`` is high and ``ex_ready``
+       is low (an export held by its consumer); before release 1.1 the
+       address gets ERROR like any other that is not listed
 
 A write to a read-only register, and a read of ``CLEAR``, get ERROR.
 

@@ -531,7 +531,10 @@ accepted at ``A`` with nothing in its way dispatches at ``A+2``, reads at
 Counters
 ~~~~~~~~
 
-Six 32-bit counters run while ``MODE.COUNT_EN`` is set, and wrap.
+Six 32-bit counters run while ``MODE.COUNT_EN`` is set, and wrap. From
+release 1.1 on, a seventh, ``EX_HOLD``, counts the cycles in which the export
+consumer holds the block. Each counter is cleared by a write of 1 to
+``CLEAR``, and read through the interface guide's register map.
 
 .. list-table::
    :header-rows: 1
@@ -552,6 +555,9 @@ Six 32-bit counters run while ``MODE.COUNT_EN`` is set, and wrap.
    * - ``BANK_HOLD``
      - cycle in which D holds an arithmetic operation that meets rules 1 to 3
        and that rules 4 to 6 keep from issuing
+   * - ``EX_HOLD`` (from release 1.1)
+     - ``core_clk`` cycle in which ``ex_valid`` is high and ``ex_ready`` is
+       low
 
 Latency and rate
 ~~~~~~~~~~~~~~~~
@@ -846,3 +852,45 @@ stack of an M7 strap rather than along it. The M9 straps come in pairs every
 6.25 um, so that each 50 um of the feed grid holds eight straps of each net,
 and the feed points lie on them.
 
+
+Functional ECO 1
+----------------
+
+Release 1.1 adds the ``EX_HOLD`` counter (section Counters) to the routed top
+of release 1.0.1 as a functional ECO. The RTL and the testbench change through
+patches, and the released RTL, scripts and layout stay as they are, so that
+release 1.0.1 can still be rebuilt. The tile, the SRAMs, the pins, the outline
+and the power grid do not change.
+
+The patched RTL is synthesized with the released script, and the cones of the
+registers whose next state differs from release 1.0.1 are copied into the
+routed top. These are the new counter and its event register, the 32
+``u_counters.response`` registers, and the slave registers that decode the
+address and start a core request (``held_error``, ``hresp_q``, ``state``,
+``request_write`` and ``request_index``). The gates of the old cones that then
+drive nothing are removed. No
+start cell moves, and the new flops are scan flops appended to a core chain,
+which grows by 33 flops. They take their clock from the nearest leaf of the
+core tree that clocks the same counters.
+
+The ECO is bounded as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Reason
+   * - cells added
+     - at most 700
+     - The copied cones hold 536 gates and 33 flops. The rest allows for the
+       buffers that keep the new loads off start nets and for repair.
+   * - cells moved
+     - 0
+     - A start cell that moves takes its wires with it, and the ECO would no
+       longer be local.
+   * - nets rerouted
+     - at most 1,500
+     - Each added cell drives a net of its own (about 600), and the start nets
+       that gain or lose a pin (about 250) are routed again. The router also
+       moves some neighbours to make room.

@@ -286,4 +286,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 1500
