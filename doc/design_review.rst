@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it, and the changed power grid of the top (rows R3) again later.
-Rows R4 are faults found in the design after its first sign-off, and rows
-R5 faults in the hand-off set of release 1.0. Each row gives the failing
+Rows R4 are faults found in the design after its first sign-off, rows R5
+faults in the hand-off set of release 1.0, and rows R6 faults found while
+making the functional ECO of release 1.1. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked *not yet* has no run behind it so far.
 
@@ -268,3 +269,26 @@ that covers it. A cover marked *not yet* has no run behind it so far.
        their SPEF, as a parent would.
      - ``make handoff-check`` (broken copies: renamed top cell, dropped
        tile, SPEF without one net, unknown cell)
+   * - R6-1
+     - The ECO found the registers that the patch changes by simulating the
+       released and the patched synthesis on random values. Synthesis
+       restructures about 4,000 cones, and three slave address registers
+       whose change needs about 20 input bits at once looked unchanged after
+       2^20 patterns, so the first ECO layout read a counter from the wrong
+       index.
+     - major
+     - Every restructured cone that simulation cannot tell apart is proved
+       equal as a miter by an SMT solver, and an undecided proof stops the
+       ECO.
+     - sign-off ``equiv`` of the ECO against the patched synthesis;
+       ``make eco1-cones-check`` (broken dumps, a solver stopped after a
+       second); the bench on the final netlist in the sign-off's ``ir``
+       check, which read 256 from EX_HOLD on the first layout
+   * - R6-2
+     - The copied cones hung new loads on start nets, and a reset
+       synchronizer's output took 16 fF and a 227 ps slope, which cost the
+       ``ld_ready`` output path 110 ps.
+     - minor
+     - A start net that takes more than two new loads, or that repair had
+       already buffered, gives its new loads a buffer of their own.
+     - sign-off ``slack`` of the ECO
