@@ -14,6 +14,21 @@ valu,setup_slack_ns,0.02456
 valu,synth_cells,12833
 valu,timed_endpoints,33812
 valu,wire_length_um,1.02775e+06
+valu_eco1,bench_mixed_ops_per_cycle,0.836
+valu_eco1,bench_ops_per_cycle,1
+valu_eco1,cell_area_um2,3918.46
+valu_eco1,core_area_um2,83772.5
+valu_eco1,die_area_um2,84967.1
+valu_eco1,excepted_endpoints,13615
+valu_eco1,exceptions,18
+valu_eco1,hold_slack_ns,0.007763
+valu_eco1,max_delays_ns,9.6875
+valu_eco1,period_ns,0.9375
+valu_eco1,power_mw,109.171
+valu_eco1,setup_slack_ns,0.024653
+valu_eco1,synth_cells,13078
+valu_eco1,timed_endpoints,33977
+valu_eco1,wire_length_um,1.03015e+06
 valu_lane,cell_area_um2,2293
 valu_lane,core_area_um2,3389.41
 valu_lane,die_area_um2,3448.81
