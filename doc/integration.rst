@@ -9,15 +9,45 @@ top. The ports and their behaviour are in the interface guide
 (*Jadraque-VALU interface*), and the plan with its floorplan and clocking is
 in the specification (*Jadraque-VALU specification*).
 
-Figures in this guide come from the whole sign-off of release 1.0.1 (see
-the run record *Release 1.0.1*). Every figure that rests on the SRAMs' timing or
+Figures in this guide come from the whole sign-off of release 1.1 (see
+the run record *Release 1.1*). Every figure that rests on the SRAMs' timing or
 power is an estimate, because the kit's SRAM views are typical only.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is a functional ECO on the routed macro of release 1.0.1. The
+outline, the pins, the power grid, the tiles and the SRAMs are unchanged, so
+your floorplan and power grid need no change. What changes for you:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0.1
+     - Release 1.1
+   * - register map
+     - 0x038 gets ERROR
+     - 0x038 is ``EX_HOLD``, read-only, cleared by ``CLEAR`` (interface
+       guide, section Registers); 0x03C still gets ERROR
+   * - scan chain 9
+     - 1,341 flops
+     - 1,374 flops, the 33 new flops appended among the counters
+   * - views
+     - release 1.0.1's set
+     - every view is written again from the ECO's layout; the port list,
+       the abstract's pins and the supply pins are the same
+   * - the macro's own sign-off
+     - setup 24.6 ps at SS, hold 9.6 ps at FF
+     - setup 24.7 ps at SS, hold 7.8 ps at FF
 
 Views
 -----
 
-``make handoff`` builds the whole set from the signed-off databases into
-``build/handoff``. It is generated and not kept in the repository.
+``make eco1-handoff`` builds the set of release 1.1 from the ECO's layout
+into ``build/eco1/handoff``, and ``make handoff`` that of release 1.0.1 into
+``build/handoff``. Neither is kept in the repository. ``make
+eco1-handoff-check`` and ``make handoff-check`` run the checks below on each.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +115,8 @@ of your capture edge, time those arcs against your own interval.
 flat timing of the routed netlists and parasitics in the same mode and at
 the same corner. Each arc must agree within 10 ps, about 1% of the
 ``core_clk`` period and a third of its setup uncertainty. The largest
-differences in the release run (see the run record *Release 1.0.1*) were
-these.
+differences in the release run of release 1.1 (see the run record *Release
+1.1*) were these, the same as in release 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +212,7 @@ straps at least that densely.
      - 1.11% and 1.19%
    * - power at the sustained workload, typical corner
      - reported
-     - 109.1 mW, of which 94.3 mW are the SRAM estimates (3 mW for each
+     - 109.2 mW, of which 94.3 mW are the SRAM estimates (3 mW for each
        register SRAM, 2 mW for the uniform SRAM) and the tiles
 
 The two levels' drops add, so the macro takes up to 2% of the supply from
@@ -205,17 +235,17 @@ give at the clock pins.
      - Insertion delay, FF
      - Skew inside the macro
    * - ``core_clk``
-     - 607.0 ps (target 595 ps, within 50 ps)
-     - 336.1 ps
+     - 607.2 ps (target 595 ps, within 50 ps)
+     - 336.3 ps
      - 43.5 ps at the top's registers; 53.2 ps over the registers and SRAM
        clock pins of both levels
    * - ``fab_clk``
-     - 64.9 ps
-     - 34.3 ps
+     - 65.7 ps
+     - 34.6 ps
      - under 2 ps
 
 The tiles' registers arrive about 5 ps before the top's, and the SRAM
-clock pins up to 39 ps after, all within the specification's 100 ps of skew.
+clock pins up to 38 ps after, all within the specification's 100 ps of skew.
 
 Port budgets
 ------------
@@ -243,13 +273,13 @@ sign-off.
      - both, in ``shift``
      - 1.0 ns at 200 MHz
 
-The macro's sign-off meets these with setup slack of 24.6 ps at SS and hold
-slack of 9.6 ps at FF. Note that it credits each port path with the clock
+The macro's sign-off meets these with setup slack of 24.7 ps at SS and hold
+slack of 7.8 ps at FF. Note that it credits each port path with the clock
 path that it shares with the reference register inside the macro. Your
 timing of the models can't give that credit. On the export port of
 release 1.0 the models with their SDC showed up to 16 ps less setup slack at
-SS than the macro's own sign-off did; this was not measured again on release
-1.0.1. Time those paths flat if your margin is smaller.
+SS than the macro's own sign-off did; this was not measured again on releases
+1.0.1 and 1.1. Time those paths flat if your margin is smaller.
 
 The reset and clock-crossing bounds in the SDC are ``set_max_delay
 -ignore_clock_latency`` paths. A timing model's arcs include the clock
@@ -303,10 +333,15 @@ and shift runs at up to 200 MHz on both clock ports.
      - ``core_clk``
      - 2,012 to 2,016
      - the lower tile row, west to east
-   * - 8 to 10
+   * - 8 and 10
      - ``core_clk``
      - 1,341 each
      - the top's ``core_clk`` flops
+   * - 9
+     - ``core_clk``
+     - 1,374
+     - the top's ``core_clk`` flops, with the 33 flops of ``EX_HOLD`` from
+       release 1.1
    * - 11
      - ``fab_clk``
      - 56

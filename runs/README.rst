@@ -163,3 +163,36 @@ routing overflow. A dash means the stage did not produce the figure.
      - 0
      - tile 2,293, top 3,880 (top logic)
      - Release 1.0.1
+   * - first ECO layout, sign-off without the bench on the working tree (FAIL: ``equiv`` and ``rtl`` on three slave address registers, and the workload read EX_HOLD as 256 in ``ir``; stopped before ``drc``)
+     - 5032ce6
+     - ECO of the top
+     - ECO, sign-off
+     - +13.3 (flow)
+     - 0
+     - +6.7 (flow)
+     - \-
+     - \-
+     - \-
+     - Release 1.1
+   * - ECO with the cones proved, ``equiv`` and ``frozen``, then the recorded figures (bench, size, placement, slack, exceptions, constrained, routing, power, frozen) with ``--record``
+     - 6b31e29
+     - ECO of the top
+     - ECO, sign-off in part
+     - +24.7 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - \-
+     - \-
+     - 3,918 (top logic)
+     - Release 1.1
+   * - ``make signoff RELEASE=1`` from a clean checkout beside the locked limits: release 1.0.1 rebuilt and the ECO made on it, tile, top and ECO (PASS, PASS, PASS, all with ``--release``), own scripts and hand-off set on the ECO's layout
+     - a2f80a9
+     - tile, top and ECO
+     - GDS, sign-off, hand-off set
+     - tile +22.1, top +24.6, ECO +24.7 (sign-off)
+     - 0
+     - tile +7.4, top +9.6, ECO +7.8 (sign-off)
+     - tile 0, top 0
+     - 0
+     - tile 2,293, top 3,880, ECO 3,918 (top logic)
+     - Release 1.1
