@@ -32,8 +32,8 @@ The ECO
    only on an unsat answer.
 #. The 107 changed inputs are the new counter and its event register (33
    flops), the 32 ``u_counters.response`` registers, and ``held_error``,
-   ``hresp_q``, ``state[0]``, ``state[2]``, ``request_write`` and ``request_index[3:0]``
-   of the slave. Their cones in the patched netlist (536 gates) are copied
+   ``hresp_q``, ``state[0]``, ``state[2]``, ``request_write`` and
+   ``request_index[3:0]`` of the slave. Their cones in the patched netlist (536 gates) are copied
    into the released routed database, where register, macro and port names
    match and gate and net names don't. A start net that takes more than two
    new loads, or that repair had already buffered, gets one buffer for its
