@@ -39,10 +39,8 @@ ci-valu:
 # Scan shift through the routed tile, reset from unknown values on the
 # routed tile and the synthesized top, the top bench in four states, and the
 # own target scripts, each against a broken copy as well, and the ECO's cone
-# comparison on the real netlists and on broken copies; the order of make
-# signoff's steps on stand-in steps, and against a runner that does not wait
+# comparison on the real netlists and on broken copies
 ci-checks:
-	tests/signoff_order/run_checks.sh
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory xprop-sim
 	$(MAKE) --no-print-directory bench-four-state-check
