@@ -81,6 +81,13 @@ RESULTS_DIR = build/$(DESIGN_NAME)
 REPORTS_DIR = $(RESULTS_DIR)/reports
 LOG_DIR     = $(RESULTS_DIR)/logs
 
+# Speed grade
+# GRADE=1200 takes the settings of the 1,200 MHz grade, which builds in its own folders.
+GRADE ?=
+ifeq ($(GRADE),1200)
+include flow/grade_1200.mk
+endif
+
 export DESIGN_NAME NUM_CORES FLOW_HOME VERILOG_FILES SYNTH_PARAMETERS SDC_FILE FLOW_SDC_FILE
 export PLATFORM_DIR LIB_FILES TECH_LEF SC_LEF SC_GDS KLAYOUT_TECH_FILE MAKE_TRACKS SET_RC_TCL RCX_RULES PLACE_SITE TAP_CELL_NAME TIELO_CELL LOCKUP_CELL
 export DONT_USE_CELLS TILE_UTILIZATION_BAND TILE_WIDTH TILE_HEIGHT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -186,5 +193,9 @@ ci-lane:
 
 clean:
 	rm -rf $(RESULTS_DIR)
+
+# Any target of the 1,200 MHz grade
+g1200-%:
+	@$(MAKE) --no-print-directory GRADE=1200 $*
 include signoff.mk
 include ci.mk

@@ -200,25 +200,30 @@ puts "Floorplan: all $checked tile pin shapes lie on the top's M4 and M5 tracks"
 
 # Place the pins
 # Operation, load and AHB-Lite ports, clocks, resets and scan inputs enter on the west edge; the export port and scan outputs leave on the east edge.
-set west_pins {}
-set east_pins {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set name [$bterm getName]
-  if {[regexp {^(ex_|scan_out)} $name]} {
-    lappend east_pins $name
-  } else {
-    lappend west_pins $name
+# A grade that keeps another layout's pins takes them from that layout instead.
+if {[info exists ::env(VALU_PIN_DEF)]} {
+  source flow/valu/pins_from_def.tcl
+} else {
+  set west_pins {}
+  set east_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {[regexp {^(ex_|scan_out)} $name]} {
+      lappend east_pins $name
+    } else {
+      lappend west_pins $name
+    }
   }
+  set_io_pin_constraint -pin_names $west_pins -region left:*
+  set_io_pin_constraint -pin_names $east_pins -region right:*
+  # The west edge beside the uniform SRAM stays free of pins, which could only reach the strip's logic around the SRAM.
+  set uniform_box [$uniform_sram getBBox]
+  set uniform_gap [list [um [expr {[$uniform_box yMin] - round($halo * $dbu)}]] [um [expr {[$uniform_box yMax] + round($halo * $dbu)}]]]
+  place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
+    -exclude left:[join $uniform_gap -]
+  puts "Floorplan: [llength $west_pins] pins on the west edge, [llength $east_pins] on the east edge"
 }
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
-# The west edge beside the uniform SRAM stays free of pins, which could only reach the strip's logic around the SRAM.
-set uniform_box [$uniform_sram getBBox]
-set uniform_gap [list [um [expr {[$uniform_box yMin] - round($halo * $dbu)}]] [um [expr {[$uniform_box yMax] + round($halo * $dbu)}]]]
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
-  -exclude left:[join $uniform_gap -]
-puts "Floorplan: [llength $west_pins] pins on the west edge, [llength $east_pins] on the east edge"
 
 # Cut the rows
 # A 2 um halo keeps cells off the macro edges. Row pieces down to 4 um stay, so the channel inside each SRAM pair keeps its rows for the write-data multiplexers.
