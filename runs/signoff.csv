@@ -41,3 +41,15 @@ valu_lane,setup_slack_ns,0.022131
 valu_lane,synth_cells,13332
 valu_lane,timed_endpoints,10497
 valu_lane,wire_length_um,78945.4
+valu_lane_1200,cell_area_um2,2332
+valu_lane_1200,core_area_um2,3389.41
+valu_lane_1200,die_area_um2,3448.81
+valu_lane_1200,excepted_endpoints,0
+valu_lane_1200,exceptions,1
+valu_lane_1200,hold_slack_ns,0.008363
+valu_lane_1200,period_ns,0.833
+valu_lane_1200,power_mw,9.58345
+valu_lane_1200,setup_slack_ns,0.015613
+valu_lane_1200,synth_cells,13346
+valu_lane_1200,timed_endpoints,10497
+valu_lane_1200,wire_length_um,79291.8
