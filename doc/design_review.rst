@@ -5,7 +5,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it, and the changed power grid of the top (rows R3) again later.
 Rows R4 are faults found in the design after its first sign-off, rows R5
 faults in the hand-off set of release 1.0, and rows R6 faults found while
-making the functional ECO of release 1.1. Each row gives the failing
+making the functional ECO of release 1.1. Rows R7 are faults in the budgets
+of the 1,200 MHz grade: R7-1 to R7-3 found in a review of the grade's plan,
+and R7-4 to R7-11 in a review of the specification's section on the grade
+by a reviewer who had no part in it. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked *not yet* has no run behind it so far.
 
@@ -292,3 +295,106 @@ that covers it. A cover marked *not yet* has no run behind it so far.
      - A start net that takes more than two new loads, or that repair had
        already buffered, gives its new loads a buffer of their own.
      - sign-off ``slack`` of the ECO
+   * - R7-1
+     - The broadcast kept the base grade's fixed split of 520 ps in and
+       260 ps out. At 833 ps the two and the 28 ps of uncertainty take
+       808 ps, which leaves 25 ps for a feed-through that measures 74 ps.
+     - major
+     - The tile's broadcast budgets are derived as a chain from the delays
+       measured at 833 ps (specification, *1,200 MHz grade*).
+     - flat timing of the grade, broadcast into ``u_lane3`` and
+       ``u_lane7`` (+99.5 and +74.1 ps on the first pass, on the router's
+       extraction); tile closed to the derived budgets: not yet
+   * - R7-2
+     - The ``rf_rdata`` budget of 480 ps rested on 320 ps of SRAM clock to
+       output, where the constraints apply 348 ps at SS, and left out the
+       SRAM clock arrival, up to 33 ps after the mean.
+     - major
+     - Every SRAM figure is taken from the constraints as applied and from
+       the SRAM clock arrival that flat timing measures; the grade's
+       ``rf_rdata`` budget is 540 ps.
+     - flat timing, register reads into the tiles (+30.8 ps on the grade's
+       first pass, +77.3 ps on release 1.1); tile closed to 540 ps: not yet
+   * - R7-3
+     - A fix of the gap between flat timing and sign-off in the flow's
+       extraction or scripts would change the base grade's databases,
+       which must rebuild byte for byte.
+     - minor
+     - The grade's flat timing reads each level's sign-off extraction
+       through make variables that only the grade's settings set; the base
+       grade keeps the flow's extraction.
+     - record *Flat timing against sign-off*; byte-for-byte rebuild of the
+       base grade in the release run of the grade: not yet
+   * - R7-4
+     - A tile closed to 530 ps in and 195 ps out may take 80 ps in each
+       feed-through, so the fourth tile can see 101 + 238 + 3 x 81 = 582 ps
+       and the flat path misses by 52 ps. The first layout's own figures
+       (530 ps against the 475 ps that the tile takes) already miss by
+       55 ps in the lower row and 30 ps in the upper.
+     - major
+     - The budget is a chain: launch, first hop and three feed-throughs of
+       the 80 ps budget within ``bc_in``. With ``bc_in`` at 475 ps and
+       ``bc_out`` at 250 ps, the first hop may take at most 131 ps, which
+       the top's layout must reach before the tile is closed.
+     - flat timing of the grade's next top layout, first hop and
+       broadcast into both fourth tiles: not yet
+   * - R7-5
+     - The ``res_data`` budget took the w pair's wire with the w pair's
+       30 ps of clock credit, while a bound of 499 ps of wire with the x
+       pair's 8 ps gives 563.5 ps.
+     - major
+     - The budget is the largest over the pairs of each pair's own wire,
+       setup and clock credit: 539.2 ps for the w pair and 532.6 ps for the
+       x pair, so 540 ps holds.
+     - flat timing, results to the SRAMs (+37.1 ps on the first pass); tile
+       closed to 540 ps: not yet
+   * - R7-6
+     - The SRAM's 10% was applied to its clock to output and not to its
+       setup, and the specification did not say which rule holds.
+     - minor
+     - The rule is stated in Clocking: the corner ratio on every SRAM arc
+       and check, and 10% of variation on the SRAM's delays only, as the
+       standard cells get 5% on delays only. The constraints already apply
+       it.
+     - sign-off ``slack`` and ``corners`` of both grades' tops
+   * - R7-7
+     - Minimum delays of 0 at the tile ports do not cover the SRAM's hold
+       on ``res_data`` at FF (37.5 ps, and the SRAM clock up to 25 ps after
+       the mean), nor top registers clocked before the mean.
+     - minor
+     - ``res_data`` gets a minimum output delay of -65 ps, and the inputs
+       driven by top registers -10 ps (the earliest top register is 8.3 ps
+       before the mean at FF).
+     - flat timing hold at FF (+8.8 ps on the first pass); tile closed to
+       the new minimums: not yet
+   * - R7-8
+     - The scan budgets between tiles subtracted the channel where it must
+       be added: 240 ps out and 560 ps in miss by 10 ps in ``func``, and
+       2,200 ps out and 2,700 ps in by 77 ps in ``shift``.
+     - minor
+     - The output budget is the period less the uncertainty and the input
+       budget, plus the channel, rounded up: 250 ps and 2,300 ps.
+     - flat timing of both modes (scan links into the tiles); tile closed
+       to the new budgets: not yet
+   * - R7-9
+     - At 833 ps, 24 cycles of ``core_clk`` last 20.0 ns, so the stated
+       minimum core reset of 24 cycles and 22.5 ns no longer agree.
+     - minor
+     - The grade's minimum is 28 cycles of ``core_clk`` (22.5 ns, set by
+       six ``fab_clk`` cycles).
+     - bench reset runs, which hold the core reset for 22.5 ns
+   * - R7-10
+     - No bound was stated for the data of the register crossing at
+       833 ps, where the request's two ``core_clk`` edges take 1,666 ps.
+     - minor
+     - The bound of one ``core_clk`` period (833 ps) is stated, in both
+       directions and without clock latencies.
+     - sign-off ``crossings`` and ``exceptions`` of the grade's top
+   * - R7-11
+     - Naming SLVT in ``VT_LIST`` would let synthesis map onto it from the
+       start, against the rule that SLVT comes only after RVT and LVT
+       repair, and nothing capped the count before layout.
+     - minor
+     - SLVT is never named in ``VT_LIST``; it may enter only in a last
+       in-place swap that stops before 25% of a level's cells.
+     - ``make g1200-targets`` (0% SLVT at both levels of the first pass)

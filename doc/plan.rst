@@ -379,7 +379,10 @@ register SRAMs rest on the typical-only SRAM view scaled to the slow corner
    * - ``rf_rdata``
      - 480 ps in
      - SRAM clock to output, about 320 ps at SS, and up to three tile columns
-       of spine wire, about 150 ps
+       of spine wire, about 150 ps. This leaves out the 10% of variation on
+       the SRAM (348 ps in all) and the SRAM's clock arrival after the mean
+       (section *1,200 MHz grade*). Flat timing of release 1.1 meets these
+       paths with 77 ps to spare.
    * - ``bc_in_*``
      - 520 ps in
      - launch register in the west strip (100 ps), 30 ps to the first tile,
@@ -700,9 +703,11 @@ held by the skew limit. At FF the same mean is
 reported, not judged. ``make flat-timing`` reports the mean, minimum and
 maximum over the registers of both levels at SS and at FF.
 
-The SRAM views are typical only. The constraints scale their arcs at each
-corner by the kit's own ratio for standard cells, 1.45 at SS and 0.75 at FF,
-and every figure that rests on them is an estimate.
+The SRAM views are typical only. The constraints scale their arcs and checks
+at each corner by the kit's own ratio for standard cells, 1.45 at SS and 0.75
+at FF, and give their delays 10% of on-chip variation, where the standard
+cells get 5%. The checks take no variation, as for the standard cells. Every
+figure that rests on them is an estimate.
 
 Port delays count from the mean clock arrival at the block's registers.
 Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs carry 4 fF. The
@@ -723,6 +728,248 @@ Chains enter on the west edge (``scan_in``) and leave on the east edge
 (``scan_out``). The block has 12 chains: chains 0 to 3 run through the upper
 row, 4 to 7 through the lower row, 8 to 10 through the top's ``core_clk``
 flops and 11 through its ``fab_clk`` flops.
+
+1,200 MHz grade
+---------------
+
+The 1,200 MHz grade is the block of release 1.1 laid out again for a faster
+``core_clk``. Its function, outline, pins, layers, cell ceilings and static
+drop shares are those of the base grade, and it is reached by implementation
+alone. ``core_clk`` runs at 1,200 MHz, which the constraints give as 833 ps
+(the period rounded down to the picosecond), and the budgets of the core
+ports shrink with it. ``fab_clk``, the uncertainties, the shift mode and the
+AHB-Lite budget stay as in Clocking. You build the grade with
+``make g1200-TARGET`` for any tile or top target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1,066.67 MHz
+     - 1,200 MHz
+   * - operation port, in and out
+     - 375 ps
+     - 334 ps
+   * - register-load and export ports, in and out
+     - 470 ps
+     - 418 ps
+   * - power at TT on the workload
+     - reported
+     - at most 129 mW
+
+Timing budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner an RVT scan flop leaves about 640 ps for logic and wire
+inside one level: 833 ps, less 28 ps of uncertainty, 97 ps of clock to output
+and 32 ps of setup, less 5% for on-chip variation. A path between the top and
+a tile keeps about 540 ps once 100 ps of skew are counted.
+
+The tile port delays below count from the mean clock arrival at the top's
+registers, as at 937.5 ps. They were measured flat across both levels of the
+grade's first layout at SS with 5% OCV, on the router's extraction, which
+reads 7 to 11% more wire capacitance than sign-off's, so the wire terms lean
+to the slow side. The SRAM's typical view gives 218 ps from clock to output
+and 50 ps of setup and of hold. The constraints scale every SRAM arc and check
+by the kit's corner ratio (1.45 at SS, 0.75 at FF), and give the SRAM's
+delays 10% of on-chip variation where the standard cells get 5%. As for the
+standard cells, the checks take no variation. At SS that gives 348 ps from
+clock to output (218 ps times 1.45 and 1.10) and 72.5 ps of setup, and at FF
+37.5 ps of hold. Rows that rest on these figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile port
+     - Delay (max)
+     - Derivation
+   * - ``rf_rdata``
+     - 540 ps in (estimate)
+     - The SRAM clock pins are reached 8 ps (x pair) to 33 ps (w pair)
+       after the mean arrival, clock to output is 348 ps, and the spine
+       wire and its buffers take up to 151 ps. From ``u_rf_b0_w`` to
+       ``u_lane5`` this was measured at 534 ps.
+   * - ``bc_in_*``
+     - 475 ps in
+     - the launch register's clock to output (101 ps), a first hop of at
+       most 131 ps, and three feed-throughs of the 80 ps budget with 1 ps
+       for each channel
+   * - ``bc_out_*``
+     - 250 ps out
+     - 833 ps, less 28 ps of uncertainty, the 475 ps input and 80 ps for
+       one feed-through
+   * - ``res_data``
+     - 540 ps out (estimate)
+     - For each SRAM pair, the wire and the write-data mux from the
+       farthest tile, 72.5 ps of setup, less that pair's clock arrival
+       after the mean, and the largest over the pairs. The w pair needs
+       539.2 ps (``u_lane0`` to ``u_rf_b1_w``, 496.8 ps of wire and mux,
+       30.1 ps of clock), and the x pair 532.6 ps (468.5 ps, 8.4 ps).
+   * - ``core_rst_n``
+     - 300 ps in
+     - last stage of the reset pipeline to the farthest tile, measured at
+       295 ps
+   * - ``scan_in``, ``scan_out``
+     - 560 ps in, 250 ps out
+     - ``func`` mode. The lockup latch opens at the falling edge (416.5 ps)
+       and drives ``scan_out`` by 534 ps, which reaches the next tile's
+       ``scan_in`` 1 ps later. The output budget is 833 ps less 28 ps and
+       the input budget, plus 5 ps for the channel, rounded up.
+   * - ``scan_en``
+     - 1,400 ps in
+     - ``shift`` mode only. The block's ``scan_en`` input has 1 ns and its
+       tree reaches the tiles by 1,383 ps.
+   * - ``scan_in``, ``scan_out``
+     - 2,700 ps in, 2,300 ps out
+     - ``shift`` mode at 5 ns. The lockup latch opens at 2.5 ns and drives
+       ``scan_out`` by 2,618 ps. The output budget is 5 ns less 28 ps and
+       the input budget, plus the channel, rounded up.
+
+Minimum delays follow hold at FF. ``res_data`` has a minimum output delay
+of -65 ps, since each SRAM needs 37.5 ps of hold and its clock is reached up
+to 25 ps after the mean. The inputs driven by the top's registers
+(``bc_in``, ``core_rst_n`` and ``scan_in``) have a minimum input delay of
+-10 ps, because the earliest top register is reached 8.3 ps before the mean
+at FF. ``rf_rdata`` keeps 0, since the SRAM's clock is later than the mean
+and its clock to output is 163 ps at FF. Flat timing at FF checks every one
+of these paths.
+
+The broadcast can't keep the split of 520 ps in and 260 ps out that it had
+at 937.5 ps. With the uncertainty those two take 808 ps of the 833 ps, which
+leaves 25 ps for a feed-through that measures 74 ps in the grade tile alone.
+The budget is therefore a chain. A tile closed to a feed-through budget ``F``
+may take ``F`` in every position, so the fourth tile's input must cover the
+launch, the first hop and three feed-throughs of ``F`` with their channels,
+and the output is what the cycle leaves after the input and one
+feed-through. With ``F`` at 80 ps and the 475 ps input that the grade tile
+takes on its deepest input path (330 ps from ``bc_in_a_sel`` to the operand
+register), the first hop may take at most 131 ps on either row.
+
+The grade's first layout was built and signed off with the base grade's
+tile budgets scaled to 833 ps (427 ps for ``rf_rdata``, 462 ps for
+``bc_in``, 231 ps for ``bc_out``, 533 ps for ``res_data``), before this
+derivation. In it the first hop takes 153 to 238 ps, through small
+inverters with slews of 100 to 150 ps, and ``bc_in`` reaches the fourth tile
+at up to 530 ps (505 ps in the upper row). The top's layout is repaired on
+that hop until flat timing shows at most 131 ps on both rows, and only then
+is the tile closed to the budgets above.
+
+The 480 ps that ``rf_rdata`` had at 937.5 ps rested on 320 ps of SRAM clock
+to output, which is the typical figure scaled by 1.45 without the 10% that the
+constraints add, and it left out the SRAM clock arrival after the mean. Both
+are counted here. With 348 ps and an SRAM clock 33 ps after the mean, the
+same derivation gives about 530 ps at 937.5 ps.
+
+Resets and crossings at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum core reset stays 22.5 ns, which the six ``fab_clk`` cycles set.
+At 833 ps that is 28 cycles of ``core_clk``, since 24 cycles now last only
+20.0 ns. The testbench holds the core reset for the longer of its core and
+fabric counts, 22.5 ns at either grade, and runs at the base grade's
+periods.
+
+The register crossing keeps its bound of one ``core_clk`` period, now
+833 ps, in both directions and with the clock latencies left out, as in
+Clocking. The held address and data therefore settle within 833 ps, and the
+request needs at least two ``core_clk`` edges through its synchronizer
+(1,666 ps) before it enables their capture.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and layout read the cell libraries that the make variable
+``VT_LIST`` names, RVT and LVT for both levels of both grades. Synthesis maps
+onto both at once, and repair sizes, buffers and swaps cells within them, so
+the grade's first layouts contain no SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Thresholds
+     - Reason
+   * - clock buffers
+     - RVT
+     - The tree is balanced at the registers of both levels, and a mix of
+       thresholds in it would move the leaves apart between SS and FF.
+   * - clock gates and flops
+     - RVT or LVT
+     - An LVT flop saves 10 to 30 ps of clock to output at SS.
+   * - data cells
+     - RVT or LVT, SLVT as below
+     - These are the only cells that may take SLVT.
+
+Synthesis and every repair use RVT and LVT cells alone, and repair picks
+between the two by the slack that each change gains for its area, with no
+fixed order. SLVT comes last. It may enter only
+in a last setup repair of a level that still misses setup at SS, which swaps
+data cells in place for their SLVT twins, one path at a time, and stops
+before the level's SLVT cells reach 25% of its cells. SLVT is never named in
+``VT_LIST``, since synthesis would then map onto it from the start. The
+grade's layouts have needed no such step.
+
+SLVT cells must be at most 25% of the cells at each level. The block's share
+is the mean of the two levels' shares, weighted by their cell counts (eight
+tiles and the top), so it stays under 25% whenever both levels do. The target
+checks (``make targets``) count the SLVT cells of each level's latest layout.
+The grade's first tile has 5,697 LVT cells of 15,796, and its first top
+11,335 LVT cells of 31,136, with no SLVT at either level.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The power of the grade is estimated from release 1.1's 109.2 mW at TT on the
+workload, of which 26 mW are the SRAM estimates and 68.3 mW the tiles. The
+tiles are scaled by the grade tile's own 9.58 mW against the base tile's
+8.31 mW, which counts both the clock and the larger cells. The SRAMs are
+scaled with the clock. The top's logic and tree are scaled with the clock and
+with the top's logic cells (31,136 against 30,032). Every figure in this
+section is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 1,066.67 MHz
+     - 1,200 MHz
+   * - eight tiles
+     - 68.3 mW
+     - 78.7 mW
+   * - nine SRAMs (estimates)
+     - 26.0 mW
+     - 29.3 mW
+   * - top logic and clock tree
+     - 14.9 mW
+     - 17.4 mW
+   * - block
+     - 109.2 mW
+     - 125.4 mW, against at most 129 mW
+
+With the SRAM estimates kept at 3 mW and 2 mW, the block comes to 122.1 mW.
+
+Static drop grows with the current, and so with the power at the same
+supply. The tile's drop is scaled by its own power (9.58 mW against
+8.31 mW), and the top's by the block's (125.4 mW against 109.2 mW), because
+the top's grid carries the current of every tile and SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop
+     - Share of the limit
+     - 1,066.67 MHz
+     - 1,200 MHz
+   * - inside the tile
+     - 0.5% of the supply
+     - 0.21%
+     - 0.24%
+   * - top, VDD and VSS
+     - 1.5% of the supply
+     - 1.11% and 1.19%
+     - 1.27% and 1.37%
+
+The two levels together take at most 1.61% of the 2% for each rail.
 
 Floorplan
 ---------
