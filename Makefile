@@ -76,6 +76,9 @@ ROUTING_ADJUSTMENT = 0.25
 FILL_CELLS         = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                        $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
+# Sign-off configuration of the tile
+LANE_SIGNOFF_CONFIG = signoff/valu_lane.toml
+
 # Outputs
 RESULTS_DIR = build/$(DESIGN_NAME)
 REPORTS_DIR = $(RESULTS_DIR)/reports
@@ -187,7 +190,7 @@ ci-lane:
 	  $(MAKE) --no-print-directory place && \
 	  $(MAKE) --no-print-directory check-floorplan && \
 	  $(MAKE) --no-print-directory equiv && \
-	  signoff run signoff/valu_lane.toml -j $(NUM_CORES) --early $(RESULTS_DIR)/4_place.def --out build/signoff/early_$(DESIGN_NAME); \
+	  signoff run $(LANE_SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS_DIR)/4_place.def --out build/signoff/early_$(notdir $(RESULTS_DIR)); \
 	then echo "ci-lane: passed in $$(( $$(date +%s) - start )) s"; \
 	else echo "ci-lane: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi
 

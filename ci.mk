@@ -2,12 +2,12 @@
 
 CI_JOBS ?= 8
 
-.PHONY: ci ci-model ci-bench ci-eco1 ci-valu ci-checks
+.PHONY: ci ci-model ci-bench ci-eco1 ci-valu ci-checks ci-g1200
 
 # Run every part, stop at the first failure
 ci:
 	@start=$$(date +%s); \
-	for part in ci-model ci-bench ci-eco1 ci-lane lane-views ci-valu ci-checks; do \
+	for part in ci-model ci-bench ci-eco1 ci-lane lane-views ci-valu ci-checks ci-g1200; do \
 	  echo "ci: $$part"; \
 	  if ! $(MAKE) --no-print-directory $$part; then \
 	    echo "ci: FAILED in $$part after $$(( $$(date +%s) - start )) s"; exit 1; \
@@ -46,3 +46,12 @@ ci-checks:
 	$(MAKE) --no-print-directory bench-four-state-check
 	$(MAKE) --no-print-directory targets-check
 	$(MAKE) --no-print-directory eco1-cones-check
+
+# The 1,200 MHz grade: both configurations through lock and design, and the
+# grade's tile through placement, its floorplan check, equivalence and early
+# sign-off. The grade's top reads the same patched RTL and bench as the ECO,
+# whose bench ci-eco1 runs, so it is not run twice.
+ci-g1200:
+	signoff run signoff/valu_lane_1200.toml -j $(CI_JOBS) --only lock,design --out build/signoff/ci_design_valu_lane_1200
+	signoff run signoff/valu_1200.toml -j $(CI_JOBS) --only lock,design --out build/signoff/ci_design_valu_1200
+	$(MAKE) --no-print-directory g1200-ci-lane

@@ -12,6 +12,7 @@ LOG_DIR       = $(RESULTS_DIR)/logs
 SDC_FILE      = constraints/grade_1200/valu_lane_func.sdc
 FLOW_SDC_FILE = constraints/grade_1200/valu_lane_flow.sdc
 SDC_FILES     = $(wildcard constraints/grade_1200/valu_lane_*.sdc)
+LANE_SIGNOFF_CONFIG = signoff/valu_lane_1200.toml
 
 # Tile placement and global routing
 # At 833 ps, repair adds about 100 um2 of larger and LVT cells and more hold
