@@ -196,3 +196,36 @@ routing overflow. A dash means the stage did not produce the figure.
      - 0
      - tile 2,293, top 3,880, ECO 3,918 (top logic)
      - Release 1.1
+   * - ``make signoff RELEASE=1`` from a clean checkout of the release 1.1 design beside the locked limits (FAIL: the released top's ``levels`` and ``record``, its sign-off having started before the tile's ended; tile and ECO PASS)
+     - 9786f30
+     - tile, top and ECO
+     - GDS, sign-off
+     - tile +22.1, ECO +24.7 (sign-off)
+     - \-
+     - tile +7.4, ECO +7.8 (sign-off)
+     - \-
+     - \-
+     - \-
+     - Sign-off order
+   * - ``make signoff RELEASE=1`` with each top's sign-off after the tile's, from a clean checkout beside the locked limits (PASS, PASS, PASS, all with ``--release``; every own script)
+     - 3d89c11
+     - tile, top and ECO
+     - GDS, sign-off, hand-off set
+     - tile +22.1, top +24.6, ECO +24.7 (sign-off)
+     - 0
+     - tile +7.4, top +9.6, ECO +7.8 (sign-off)
+     - tile 0, top 0
+     - 0
+     - tile 2,293, top 3,880, ECO 3,918 (top logic)
+     - Sign-off order
+   * - 1,200 MHz grade tile, first pass at 833 ps with scaled budgets, whole sign-off with ``--record`` (PASS)
+     - fed1ebc
+     - grade tile
+     - GDS and views, sign-off
+     - +15.6 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 2,332
+     - 1,200 MHz grade, first pass

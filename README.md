@@ -26,7 +26,13 @@ tiles, SRAMs, pins, outline and power grid are unchanged.
 `make signoff RELEASE=1`, run from a clean checkout of that commit placed
 beside the locked limits, rebuilt the tile and release 1.0.1 to GDS, made
 the ECO, and gave SIGNOFF PASS with `--release` for the tile, the released
-top and the ECO. The ECO's `[frozen]` check against the released routed top
+top and the ECO. That run passed because the tile's sign-off happened to
+end before the tops' began; a later clean run of the same design, in which
+the released top's sign-off started eight minutes before the tile's ended,
+failed the top's `levels` and `record` checks. Since commit 3d89c11,
+`make signoff` starts each top's sign-off only after the tile's has ended,
+and a clean run of that commit gave SIGNOFF PASS with `--release` at every
+level (record *Sign-off order*). The ECO's `[frozen]` check against the released routed top
 passes with the removed gates and the new flops as its only exceptions, and
 every own script passed on the ECO's layout, which is the shipped design.
 The run record is *Release 1.1* in `runs/`; release 1.0.1 (commit 09d8335)
@@ -90,8 +96,17 @@ link between two counters whose clock leaf took new flops. The record
   early or late during a `MODE` or `CLEAR` crossing would pass the bench's
   range checks, and the counter's wrap is not reached.
 - The flat timing of the ECO and the sign-off differ by about 12 ps on the
-  new counter's carry path (+12.5 against at least +24.7 ps); the cause was
-  not examined.
+  new counter's carry path (+12.5 against at least +24.7 ps). The cause is
+  the router's extraction, which gives the layouts 7 to 11% more wire
+  capacitance than sign-off's (record *Flat timing against sign-off*). The
+  base grade's flat timing keeps it, on the safe side.
+- tool: on a tile's output budgets, sign-off's timer takes the reference
+  register's clock at its late value where the router takes it early, so
+  sign-off reads the tile's feed-throughs 35.5 ps better. Sign-off passes
+  there, so no pending row can stand; flat timing, which times the
+  broadcast register to register through four tiles, stands in.
+- The 1,200 MHz grade is not signed off. Its first pass and what is open in
+  it are in the section below.
 - The SRAM timing and power views are typical only, so every SRAM path and
   the power are estimates. The kit ships no SRAM layout, so the GDS holds
   the SRAMs as empty cells.
@@ -109,6 +124,29 @@ link between two counters whose clock leaf took new flops. The record
 - The GDS read-back takes the expected tile and SRAM placements from the
   build's floorplan report, since the set holds no DEF.
 
+## 1,200 MHz grade (in progress)
+
+A second grade runs `core_clk` at 833 ps with release 1.1's function,
+outline and pins, reached by implementation alone. `make g1200-TARGET` runs
+any tile or top target for it in `build/valu_lane_1200` and
+`build/valu_1200`, from the constraints in `constraints/grade_1200`, and
+`signoff/valu_lane_1200.toml` and `signoff/valu_1200.toml` sign it off. The
+specification's section *1,200 MHz grade* derives its budgets, and design
+review rows R7 list the faults found in them. The first pass (record
+*1,200 MHz grade, first pass*, commit fed1ebc and later) stands as follows:
+
+| Target | Specification | First pass |
+|---|---|---|
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks), setup +15.6 ps, hold +8.4 ps, 9.58 mW, with first-pass budgets scaled from the base grade |
+| Top, flow's final stage | setup and hold met | setup +7.9 ps, hold +10.2 ps, no overflow, no routing violation |
+| Flat timing across both levels | setup and hold at SS and FF, both modes | fails setup at SS in `func` on the export data outputs (-21.1 ps, on the router's extraction); broadcast +74.1 ps, register reads +30.8 ps, results +37.1 ps; hold +8.8 ps at FF; `shift` met |
+| Layout targets | outline, utilization, channels, SLVT, free M7 tracks, facing pins | `make g1200-targets` passes; 0% SLVT at both levels |
+
+Open in the grade: the export data outputs; the broadcast's first hop,
+which takes up to 238 ps where the derived chain allows 131 ps; the tile
+closed to the derived budgets; the top's sign-off; the hand-off set, scan,
+four-state runs and the grade's release.
+
 ## Using the repository
 
 You need the ASAP7 kit and OpenROAD flow scripts under `/opt/orfs/flow`, the
@@ -119,7 +157,7 @@ sign-off and judges every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` calls it): model checks, both benches with mutants and coverage, the ECO's patches with its bench and its cone comparison, the tile through placement with floorplan check, equivalence and early sign-off, the routed tile, the top through placement, the scan and reset simulations, and the top bench in four states |
+| `make ci` | the test command of CI (`.ci/run` calls it): model checks, both benches with mutants and coverage, the ECO's patches with its bench and its cone comparison, the tile through placement with floorplan check, equivalence and early sign-off, the routed tile, the top through placement, the scan and reset simulations, the top bench in four states, and the 1,200 MHz grade's configurations through lock and design and its tile through placement with floorplan check, equivalence and early sign-off |
 | `make lane-views` | the tile from RTL to GDS, netlist, LEF and Liberty at SS, TT and FF |
 | `make valu-place` | the top through placement |
 | `make valu-final` | the top through routing, the hold repair on the extracted wires, and GDS |
@@ -129,7 +167,8 @@ sign-off and judges every level.
 | `make eco1` | the functional ECO of release 1.1 on the routed top of release 1.0.1, into `build/eco1`: the patches applied to copies of the RTL and bench, synthesis, the changed cones, the cones copied into the routed database, placement, routing, repair, fill, final database, GDS and pictures |
 | `make eco1-cones-check` | the ECO's cone comparison on the real netlists and on broken copies that must fail |
 | `make eco1-handoff`, `make eco1-handoff-check`, `make eco1-targets`, `make eco1-flat-timing`, `make eco1-scan-sim-valu`, `make eco1-xprop-sim`, `make eco1-bench-four-state` | the hand-off set of release 1.1 and the own scripts, on the ECO's layout |
-| `make signoff` | both levels from the checkout to GDS, the ECO on the rebuilt top, the sign-off of the tile, the top and the ECO (the ECO with the release bars) and the own scripts on the ECO's layout; it runs outside CI, and `make signoff RELEASE=1` signs off the tile and the top with the release bars too |
+| `make signoff` | both levels from the checkout to GDS, the ECO on the rebuilt top, the sign-off of the tile, the top and the ECO (the ECO with the release bars) and the own scripts on the ECO's layout; each top's sign-off starts only once the tile's has ended, and only if it passed; it runs outside CI, and `make signoff RELEASE=1` signs off the tile and the top with the release bars too |
+| `make g1200-TARGET` | any tile or top target for the 1,200 MHz grade, in its own build folders |
 | `make targets`, `make flat-timing` | the own scripts for the targets that sign-off does not measure, and flat timing across both levels |
 | `signoff run signoff/valu_lane.toml`, `signoff run signoff/valu.toml`, `signoff run signoff/valu_eco1.toml` | the sign-off of each level, and of the ECO against the released routed top |
 
