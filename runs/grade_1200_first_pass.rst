@@ -183,6 +183,19 @@ from placement with the grade's other settings:
   the export data outputs fell to -58.6 ps after the tree and -70.3 ps
   after global routing, with a track of overflow. Neither was kept.
 
+One more try on the export class, from the tree stage: ``head`` taken off
+its leaf buffer onto the leaf's input net after the tree was built. After
+the tree's repair the export data outputs were no longer among the worst
+paths, but ``ex_ready`` into ``u_export.second_valid`` stood at -20.2 ps and
+the register reads at -29.2 ps, and global routing left 3 tracks of
+overflow at the pin edges of ``u_rf_b1_y`` and ``u_rf_b1_x``. Not kept.
+
+Across these runs the overflow after repair at global route came and went
+by one to three tracks at SRAM pin edges (the east pair, ``u_rf_b1_x``,
+``u_rf_b1_y``), in gcells that the SRAM partly covers, so small changes
+upstream decide it. A cause-level fix there (room for the pin access wires
+along each SRAM's pin edge) comes before further timing work.
+
 Fixes chosen for the next pass
 ------------------------------
 
@@ -195,9 +208,12 @@ Fixes chosen for the next pass
    * - export data outputs
      - ``head`` launches late and the entries early, so hold buffers stand
        on ``head``'s path
-     - ``head`` and the entry registers on one balanced leaf group near
-       the east pair, and the select tree built for 1,024 loads along the
-       channel
+     - ``head`` sits alone on ``clkbuf_leaf_90`` (BUFx6f, 40.4 ps) behind
+       a net with a 57 ps slope; taken one level up the tree it launches
+       about 40 ps sooner, which the ``ex_ready`` path into ``head``
+       (+60.4 ps at the final stage) can give, if flat timing at SS and FF
+       agrees. The entry registers' early clocks at FF, which call for
+       the hold buffers, are balanced with the rest of the export leaves
    * - broadcast, tile budgets
      - the first hop from the launch register to the first tile takes 153
        to 238 ps through small inverters with slews of 100 to 150 ps, so
