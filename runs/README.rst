@@ -229,3 +229,14 @@ routing overflow. A dash means the stage did not produce the figure.
      - 0
      - 2,332
      - 1,200 MHz grade, first pass
+   * - 1,200 MHz grade top, first pass at 833 ps on the first-pass tile, with the grade's repair settings; whole sign-off (FAIL on ``record`` alone, no rows yet)
+     - 2556088
+     - grade top
+     - GDS, sign-off
+     - +17.8 (sign-off), +7.9 (flow)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 4,206 (top logic)
+     - 1,200 MHz grade, first pass

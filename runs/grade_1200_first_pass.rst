@@ -196,6 +196,21 @@ by one to three tracks at SRAM pin edges (the east pair, ``u_rf_b1_x``,
 upstream decide it. A cause-level fix there (room for the pin access wires
 along each SRAM's pin edge) comes before further timing work.
 
+The tile at the derived budgets
+-------------------------------
+
+The specification's derived tile budgets (``rf_rdata`` 540 ps,
+``bc_in`` 475 ps with a minimum of -10 ps, ``bc_out`` 250 ps, ``res_data``
+540 ps with a minimum of -65 ps, ``core_rst_n`` 300 ps, and the scan
+budgets) were tried on the tile in a scratch folder, with the constraints
+left as committed. The tile placed at -36.2 ps; after the tree it stood at
+-37.1 ps on the ``bc_in`` to ``bc_out`` feed-throughs, which the router
+reads 35.5 ps worse than sign-off (record *Flat timing against sign-off*),
+and at -25.5 ps of hold from ``bc_in_b_swizzle[5]`` and the other modifier
+inputs to their first registers, under the new -10 ps minimum. Global
+routing then left overflow. Closing the tile to these budgets is the next
+pass's first step, and the top is built again on the new tile.
+
 Fixes chosen for the next pass
 ------------------------------
 
@@ -231,6 +246,67 @@ Fixes chosen for the next pass
      - the derived budgets applied (``res_data`` 540 ps, ``core_rst_n``
        300 ps, ``scan_in`` and ``scan_out`` 560 and 240 ps in ``func``)
 
-Not run on this pass: the top's sign-off (started on this layout), the
-hand-off set, the scan shift, the four-state runs and the target scripts on
-the grade's layout.
+Sign-off and flat timing on sign-off's extraction
+-------------------------------------------------
+
+The whole sign-off of ``signoff/valu_1200.toml`` on this layout passed 30
+checks and failed only ``record``, which has no rows for a configuration
+that has never been recorded:
+
+::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for valu_1200: run once with --record, and commit it
+   figures: ... power_mw=124.58 period_ns=0.833 setup_slack_ns=0.017801 hold_slack_ns=0.009978 ...
+   SIGNOFF FAIL valu_1200 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or target
+     - Grade top, first pass
+   * - setup ``func`` at SS, hold at FF
+     - met
+     - +17.8 ps, +10.0 ps
+   * - setup ``shift`` at SS
+     - met
+     - +135.0 ps
+   * - ``[frozen]`` against release 1.1's routed top
+     - ports, pins, pin order, outline kept
+     - passes
+   * - ``levels``, the tile's run
+     - a passing tile run on the same GDS
+     - passes
+   * - power at TT on the workload
+     - at most 129 mW
+     - 124.58 mW
+   * - static drop
+     - 1.5% of the supply
+     - 1.37%
+   * - mean clock arrival at the top's registers
+     - 545 to 645 ps
+     - 588.2 ps
+   * - skew at the top's registers
+     - 100 ps
+     - 31.5 ps
+   * - routing rule violations
+     - none
+     - 0
+   * - cells of both levels
+     - \-
+     - 119,242
+
+The grade's flat timing, which reads each level's sign-off extraction
+(``make g1200-flat-timing``), passed in both modes at SS and FF: setup
++12.5 ps at SS in ``func``, hold +11.1 ps at SS and +8.4 ps at FF,
+``shift`` setup +129.2 ps. By class at SS, the broadcast into ``u_lane7``
+had +77.4 ps and into ``u_lane3`` +108.3 ps, the register reads +25.3 ps,
+the results into the SRAMs +53.9 ps and the reset into the tiles +326.4 ps.
+The export data outputs, -21.1 ps on the router's extraction, pass on
+sign-off's. ``make g1200-targets`` passed (outline, utilization, channels,
+0% SLVT at both levels, free M7 tracks, facing pins).
+
+This pass rests on the first-pass tile budgets, not the derived ones, so
+it is not the grade's sign-off. Not run on this pass: the hand-off set, the
+scan shift and the four-state runs on the grade's layout.

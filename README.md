@@ -133,19 +133,23 @@ any tile or top target for it in `build/valu_lane_1200` and
 `signoff/valu_lane_1200.toml` and `signoff/valu_1200.toml` sign it off. The
 specification's section *1,200 MHz grade* derives its budgets, and design
 review rows R7 list the faults found in them. The first pass (record
-*1,200 MHz grade, first pass*, commit fed1ebc and later) stands as follows:
+*1,200 MHz grade, first pass*, layouts of commit 2556088) stands as follows:
 
 | Target | Specification | First pass |
 |---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks), setup +15.6 ps, hold +8.4 ps, 9.58 mW, with first-pass budgets scaled from the base grade |
+| Top sign-off | SIGNOFF PASS | 30 checks pass, `record` had no rows: setup +17.8 ps, hold +10.0 ps, 124.58 mW (at most 129), drop 1.37%, `[frozen]` against release 1.1 passes |
 | Top, flow's final stage | setup and hold met | setup +7.9 ps, hold +10.2 ps, no overflow, no routing violation |
-| Flat timing across both levels | setup and hold at SS and FF, both modes | fails setup at SS in `func` on the export data outputs (-21.1 ps, on the router's extraction); broadcast +74.1 ps, register reads +30.8 ps, results +37.1 ps; hold +8.8 ps at FF; `shift` met |
+| Flat timing across both levels | setup and hold at SS and FF, both modes | passes on sign-off's extraction: setup +12.5 ps at SS, hold +8.4 ps at FF, `shift` +129.2 ps; broadcast into the fourth tiles +77.4 ps; on the router's extraction the export data outputs miss by 21.1 ps |
 | Layout targets | outline, utilization, channels, SLVT, free M7 tracks, facing pins | `make g1200-targets` passes; 0% SLVT at both levels |
 
-Open in the grade: the export data outputs; the broadcast's first hop,
-which takes up to 238 ps where the derived chain allows 131 ps; the tile
-closed to the derived budgets; the top's sign-off; the hand-off set, scan,
-four-state runs and the grade's release.
+The first pass rests on tile budgets scaled from the base grade. Open in
+the grade: the tile closed to the derived budgets (a trial reached -37 ps
+on the feed-throughs and -25.5 ps of hold), then the top built again on it;
+the broadcast's first hop, which takes up to 238 ps where the derived chain
+allows 131 ps; global routing overflow at SRAM pin edges, which came and
+went by one to three tracks across the trials; the hand-off set, scan,
+four-state runs, `make signoff` with both grades and the grade's release.
 
 ## Using the repository
 
