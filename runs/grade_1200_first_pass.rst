@@ -241,6 +241,16 @@ Fixes chosen for the next pass
    * - register reads, tile budget
      - the first pass gave ``rf_rdata`` 427 ps, against 534 ps measured
      - the derived 540 ps applied to the tile, which has 12 ps for it
+   * - tile feed-throughs and broadcast hold, at the derived budgets
+     - the router reads the feed-through 35.5 ps worse than sign-off,
+       since it takes the output budget's reference register early, and
+       the -10 ps minimum on ``bc_in`` needs hold buffers on nets that the
+       feed-throughs share
+     - in the tile's layout constraints only, the feed-through bounded
+       directly at its 80 ps budget, from pin to pin and with no
+       reference register, so that repair does not chase the difference
+       and puts the hold buffers on the register branches; sign-off keeps
+       the port budgets as they are
    * - tile results, resets, scan
      - met with room
      - the derived budgets applied (``res_data`` 540 ps, ``core_rst_n``
