@@ -240,3 +240,14 @@ routing overflow. A dash means the stage did not produce the figure.
      - 0
      - 4,206 (top logic)
      - 1,200 MHz grade, first pass
+   * - 1,200 MHz grade top, first pass, whole sign-off after its figures were recorded (PASS, without ``--release``)
+     - 2556088
+     - grade top
+     - GDS, sign-off
+     - +17.8 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 4,206 (top logic)
+     - 1,200 MHz grade, first pass

@@ -317,6 +317,11 @@ The export data outputs, -21.1 ps on the router's extraction, pass on
 sign-off's. ``make g1200-targets`` passed (outline, utilization, channels,
 0% SLVT at both levels, free M7 tracks, facing pins).
 
+Once its figures were recorded (bench, size, placement, slack, exceptions,
+constrained, routing, power, frozen and goals with ``--record``), a second
+whole sign-off of the same layout gave SIGNOFF PASS with 31 checks passed,
+without ``--release``.
+
 This pass rests on the first-pass tile budgets, not the derived ones, so
 it is not the grade's sign-off. Not run on this pass: the hand-off set, the
 scan shift and the four-state runs on the grade's layout.

@@ -138,7 +138,7 @@ review rows R7 list the faults found in them. The first pass (record
 | Target | Specification | First pass |
 |---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks), setup +15.6 ps, hold +8.4 ps, 9.58 mW, with first-pass budgets scaled from the base grade |
-| Top sign-off | SIGNOFF PASS | 30 checks pass, `record` had no rows: setup +17.8 ps, hold +10.0 ps, 124.58 mW (at most 129), drop 1.37%, `[frozen]` against release 1.1 passes |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks, without `--release`) after its figures were recorded: setup +17.8 ps, hold +10.0 ps, 124.58 mW (at most 129), drop 1.37%, `[frozen]` against release 1.1 passes |
 | Top, flow's final stage | setup and hold met | setup +7.9 ps, hold +10.2 ps, no overflow, no routing violation |
 | Flat timing across both levels | setup and hold at SS and FF, both modes | passes on sign-off's extraction: setup +12.5 ps at SS, hold +8.4 ps at FF, `shift` +129.2 ps; broadcast into the fourth tiles +77.4 ps; on the router's extraction the export data outputs miss by 21.1 ps |
 | Layout targets | outline, utilization, channels, SLVT, free M7 tracks, facing pins | `make g1200-targets` passes; 0% SLVT at both levels |
