@@ -830,9 +830,12 @@ of -65 ps, since each SRAM needs 37.5 ps of hold and its clock is reached up
 to 25 ps after the mean. The inputs driven by the top's registers
 (``bc_in``, ``core_rst_n`` and ``scan_in``) have a minimum input delay of
 -10 ps, because the earliest top register is reached 8.3 ps before the mean
-at FF. ``rf_rdata`` keeps 0, since the SRAM's clock is later than the mean
-and its clock to output is 163 ps at FF. Flat timing at FF checks every one
-of these paths.
+at FF. ``rf_rdata`` has a minimum input delay of 100 ps. The SRAM's clock
+is reached no sooner than 10 ps before the mean at FF, and its clock to
+output is 163 ps there, less 10% of variation, so read data can't change
+before 137 ps. With a minimum of 0 the tile's layout had put hold buffers
+on the read paths, which then missed setup at the top. Flat timing at FF
+checks every one of these paths.
 
 The broadcast can't keep the split of 520 ps in and 260 ps out that it had
 at 937.5 ps. With the uncertainty those two take 808 ps of the 833 ps, which

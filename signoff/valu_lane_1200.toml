@@ -19,48 +19,48 @@ load_ff = 4
 
 [[timing.port]]
 name = "rf_rdata*"
-input_ns = [0.0, 0.427]
+input_ns = [0.1, 0.54]
 
 [[timing.port]]
 name = "bc_in_*"
-input_ns = [0.0, 0.462]
+input_ns = [-0.01, 0.475]
 
 [[timing.port]]
 name = "bc_out_*"
-output_ns = [0.0, 0.231]
+output_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "res_data*"
-output_ns = [0.0, 0.533]
+output_ns = [-0.065, 0.54]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 0.355]
+input_ns = [-0.01, 0.3]
 
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 1.4]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 1.0]
+input_ns = [-0.01, 2.7]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 2.3]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [-0.01, 0.56]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.25]
 
 [files]
 synth = "build/valu_lane_1200/1_synth.v"

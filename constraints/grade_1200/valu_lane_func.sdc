@@ -19,8 +19,8 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] valu_lane_ports.sdc]
 
 # Scan chains
-# They carry no data in this mode, but the wires between neighbors are still timed. Each chain ends in a lockup latch that opens at the falling edge, so scan_out changes about 520 ps after the rising edge at 833 ps. The output budget is therefore 200 ps and the next tile's input budget 600 ps.
-set_input_delay {*}$core_arrival -max 600 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_arrival -max 200 [get_ports {scan_out[*]}]
+# They carry no data in this mode, but the wires between neighbors are still timed. Each chain ends in a lockup latch that opens at the falling edge (416.5 ps) and drives scan_out by about 534 ps, which reaches the next tile's scan_in 1 ps later. The input budget is therefore 560 ps, and the output budget 833 ps less the uncertainty and the input budget, plus the channel, rounded up: 250 ps. The minimum input delay follows the earliest top register at FF.
+set_input_delay {*}$core_arrival -max 560 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_arrival -min -10 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_arrival -max 250 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]

@@ -9,22 +9,23 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
 
 # Register read data from the spine
-set_input_delay {*}$core_arrival -max 427 [get_ports {rf_rdata[*]}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {rf_rdata[*]}]
+# The data leaves an SRAM no sooner than 137 ps after the mean at FF: its clock comes at most 10 ps before the mean, and its clock to output is 163 ps less 10% of variation. A minimum of 100 ps keeps hold buffers off these paths.
+set_input_delay {*}$core_arrival -max 540 [get_ports {rf_rdata[*]}]
+set_input_delay {*}$core_arrival -min 100 [get_ports {rf_rdata[*]}]
 
 # Broadcast in at the west edge
-set_input_delay {*}$core_arrival -max 462 [get_ports {bc_in_*}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {bc_in_*}]
+set_input_delay {*}$core_arrival -max 475 [get_ports {bc_in_*}]
+set_input_delay {*}$core_arrival -min -10 [get_ports {bc_in_*}]
 
 # Broadcast out at the east edge
-# Together with the input budget this leaves one feed-through about 130 ps, which times the path from bc_in to bc_out.
-set_output_delay {*}$core_arrival -max 231 [get_ports {bc_out_*}]
+# Together with the input budget and the uncertainty this leaves one feed-through 80 ps, which times the path from bc_in to bc_out.
+set_output_delay {*}$core_arrival -max 250 [get_ports {bc_out_*}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {bc_out_*}]
 
 # Result to the write-data multiplexers
-set_output_delay {*}$core_arrival -max 533 [get_ports {res_data[*]}]
-set_output_delay {*}$core_arrival -min 0 [get_ports {res_data[*]}]
+set_output_delay {*}$core_arrival -max 540 [get_ports {res_data[*]}]
+set_output_delay {*}$core_arrival -min -65 [get_ports {res_data[*]}]
 
 # Reset from the last stage of the top's reset pipeline
-set_input_delay {*}$core_arrival -max 355 [get_ports core_rst_n]
-set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -max 300 [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -min -10 [get_ports core_rst_n]
