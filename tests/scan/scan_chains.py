@@ -118,7 +118,7 @@ class Tracer:
                 net = pins["D"][0]
             elif cell.startswith(("BUF", "HB")) and pin == "Y":
                 net = pins["A"][0]
-            elif cell.startswith("INV") and pin == "Y":
+            elif cell.startswith(("INV", "CKINV")) and pin == "Y":
                 chain["inverters"] += 1
                 net = pins["A"][0]
             else:
