@@ -76,8 +76,9 @@ ROUTING_ADJUSTMENT = 0.25
 FILL_CELLS         = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                        $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
-# Sign-off configuration of the tile
+# Sign-off configurations of both levels
 LANE_SIGNOFF_CONFIG = signoff/valu_lane.toml
+VALU_SIGNOFF_CONFIG = signoff/valu.toml
 
 # Outputs
 RESULTS_DIR = build/$(DESIGN_NAME)

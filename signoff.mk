@@ -13,21 +13,29 @@ SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
 # Release 1.0.1 is rebuilt and signed off, then the ECO is made on its routed
 # top and signed off with the release bars. The own scripts run on the ECO's
-# layout, which is the shipped design from release 1.1 on.
+# layout, which is the shipped design of the base grade from release 1.1 on.
+# The 1,200 MHz grade then builds its tile and its top, whose pins come from
+# the ECO's routed top, and its own scripts run on its layouts.
 #
 # flow/run_steps.sh runs the steps in this order. A step marked + goes to the
 # background, with its log in build/signoff/STEP.log; a step written
 # STEP@A starts only once step A has ended, and only if A passed. A level's
 # sign-off reads the sign-off runs of the levels that it instantiates (its
 # levels check, and the power of each tile), so each top's sign-off waits for
-# the tile's. Builds still overlap the sign-offs, and the released top's
-# sign-off and the ECO's, which depend only on the tile's, run side by side.
-# If the tile's sign-off fails, the tops' are not started, and make signoff
-# names all three and fails.
+# its grade's tile sign-off. Builds still overlap the sign-offs, and the tops'
+# sign-offs run side by side. If a tile's sign-off fails, its grade's tops are
+# not started, and make signoff names them and fails. The grade's flat timing
+# reads the sign-off runs' extraction, so it waits for both of the grade's
+# sign-offs.
 SIGNOFF_STEPS = lane-views +signoff-lane valu-final valu-image-route \
-  +signoff-valu@signoff-lane eco1 signoff-eco1@signoff-lane \
+  +signoff-valu@signoff-lane eco1 +signoff-eco1@signoff-lane \
   eco1-handoff eco1-handoff-check eco1-targets eco1-flat-timing \
-  scan-sim eco1-scan-sim-valu eco1-xprop-sim eco1-bench-four-state
+  scan-sim eco1-scan-sim-valu eco1-xprop-sim eco1-bench-four-state \
+  g1200-lane-views +g1200-signoff-lane g1200-valu-final g1200-valu-image-route \
+  +g1200-signoff-valu@g1200-signoff-lane \
+  g1200-handoff g1200-handoff-check g1200-targets \
+  g1200-scan-sim g1200-scan-sim-valu g1200-xprop-sim g1200-bench-four-state \
+  g1200-flat-timing@g1200-signoff-lane,g1200-signoff-valu
 
 .PHONY: signoff signoff-lane signoff-valu signoff-eco1
 
@@ -35,11 +43,12 @@ signoff:
 	@MAKE="$(MAKE)" flow/run_steps.sh build/signoff $(SIGNOFF_STEPS); rc=$$?; \
 	echo "signoff:$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS),) exit $$rc"; exit $$rc
 
+# Each level's configuration follows the grade, and so does its run folder
 signoff-lane:
-	signoff run signoff/valu_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/valu_lane
+	signoff run $(LANE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(basename $(notdir $(LANE_SIGNOFF_CONFIG)))
 
 signoff-valu:
-	signoff run signoff/valu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/valu
+	signoff run $(VALU_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(basename $(notdir $(VALU_SIGNOFF_CONFIG)))
 
 signoff-eco1:
 	signoff run signoff/valu_eco1.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/valu_eco1

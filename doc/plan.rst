@@ -974,6 +974,20 @@ the top's grid carries the current of every tile and SRAM.
 
 The two levels together take at most 1.61% of the 2% for each rail.
 
+Hand-off set
+~~~~~~~~~~~~
+
+You build the grade's hand-off set with ``make g1200-handoff``, which writes
+it to ``build/valu_1200/handoff`` from the grade's routed top, its tile views
+and its own constraints. It holds the same files as release 1.1's set, and
+its manifest names it release 1.2, the 1,200 MHz grade. ``make
+g1200-handoff-check`` runs the checks of the base grade's set on it, and one
+more that compares the grade's abstract with release 1.1's, as ``make
+eco1-handoff`` writes it. The outline must be the same, and so must every
+pin, the supply pins included, in name, direction, use, layer and
+rectangles, so that the GPU top can take either grade without moving a wire.
+``make g1200-handoff-check-dropin`` runs that comparison alone.
+
 Floorplan
 ---------
 

@@ -13,6 +13,7 @@ SDC_FILE      = constraints/grade_1200/valu_lane_func.sdc
 FLOW_SDC_FILE = constraints/grade_1200/valu_lane_flow.sdc
 SDC_FILES     = $(wildcard constraints/grade_1200/valu_lane_*.sdc)
 LANE_SIGNOFF_CONFIG = signoff/valu_lane_1200.toml
+VALU_SIGNOFF_CONFIG = signoff/valu_1200.toml
 
 # Tile placement and global routing
 # At 833 ps, repair adds about 100 um2 of larger and LVT cells and more hold
@@ -49,6 +50,14 @@ valu-floorplan: valu-pin-def
 valu-pin-def:
 	@test -s $(VALU_PIN_DEF) || { echo "valu pins: no $(VALU_PIN_DEF), run make eco1 first"; exit 1; }
 
+# Overflow left to detailed routing
+# After repair at global route, one or two tracks stay over in a few gcells
+# that an SRAM partly covers, at the pin edges of the pair channels and of
+# the east pair, and which gcells they are changes with any change upstream.
+# Lower margins on M3 and M6 only moved them. The detailed route stage fails
+# on any violation, so it decides whether those tracks were there.
+VALU_OVERFLOW_TRACKS = 8
+
 # Top layout settings
 # At 833 ps the first repair left the counters' carry chains 55 ps short after
 # global routing. The grade's settings let repair run more rounds and pay more
@@ -66,3 +75,30 @@ FLAT_VALU_SHIFT_SDC = constraints/grade_1200/valu_shift.sdc
 FLAT_LANE_SHIFT_SDC = constraints/grade_1200/valu_lane_shift.sdc
 FLAT_VALU_SPEF      = build/signoff/valu_1200/parasitics/SS.spef
 FLAT_LANE_SPEF      = build/signoff/valu_lane_1200/parasitics/SS.spef
+
+# Netlist simulations
+# The routed top is named here too, because the make that runs g1200-TARGET
+# exports the base grade's VALU_NETLIST, which its conditional assignment
+# would then keep.
+LANE_NETLIST     = $(RESULTS_DIR)/8_final.v
+VALU_NETLIST     = $(VALU_RESULTS)/8_final.v
+NETLIST_SIM_WORK = $(VALU_RESULTS)/netlist_sim
+
+# Four-state runs of the bench
+# Rerun for the grade, because the runs give the bench the design file's core_clk period (0.833 ns here, 0.9375 ns for the ECO), which moves every crossing and reset against fab_clk.
+FOURSTATE_DESIGN = designs/valu_1200.json
+FOURSTATE_WORK   = $(VALU_RESULTS)/fourstate
+export FOURSTATE_DESIGN
+
+bench-four-state bench-four-state-check: eco1-sources
+
+# Hand-off set
+HANDOFF_DIR        = $(VALU_RESULTS)/handoff
+HANDOFF_WORK       = $(VALU_RESULTS)/handoff_work
+HANDOFF_RELEASE    = 1.2, 1,200 MHz grade
+HANDOFF_SDC_FOLDER = constraints/grade_1200
+
+# The grade's abstract must be a drop-in for release 1.1's
+HANDOFF_DROPIN_LEF = $(ECO1_RESULTS)/handoff/valu.lef
+HANDOFF_CHECKS    += dropin
+HANDOFF_CHECK_ENV += DROPIN_REFERENCE=$(HANDOFF_DROPIN_LEF)

@@ -20,6 +20,9 @@ HANDOFF_ROLE_FF = fast
 HANDOFF_VIEW_FILES = $(VALU_RESULTS)/8_final.odb $(VALU_SDC_FILES) flow/valu/views.tcl
 HANDOFF_ENV = env NUM_CORES=$(HANDOFF_THREADS) VALU_RESULTS=$(VALU_RESULTS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) RCX_RULES=$(RCX_RULES)
 
+# Folder of each mode's constraints
+HANDOFF_SDC_FOLDER = constraints
+
 # Files of the set
 HANDOFF_SET = valu.gds valu.lef valu.v \
   $(foreach corner,$(HANDOFF_CORNERS),valu_$(corner).spef $(foreach mode,$(HANDOFF_MODES),valu_$(mode)_$(corner).lib valu_$(mode)_$(corner).sdc)) \
@@ -52,15 +55,15 @@ handoff_extract = $(call handoff_stage,extract_$(1),$(VALU_RESULTS)/8_final.odb 
 handoff_model = $(call handoff_stage,model_$(1)_$(2),$(HANDOFF_VIEW_FILES) $(HANDOFF_WORK)/model_sdc/valu_$(1).sdc $(HANDOFF_DIR)/valu_$(2).spef,$(HANDOFF_LIBS_$(2)),$(HANDOFF_DIR)/valu_$(1)_$(2).lib,$(HANDOFF_ENV) CORNER_ROLE=$(HANDOFF_ROLE_$(2)) VIEW_KIND=model VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB_FILES='$(HANDOFF_LIBS_$(2))' $(PNR_CMD) flow/valu/views.tcl)
 
 # Constraints of one mode at one corner; $(1) mode, $(2) corner
-handoff_sdc = $(call handoff_stage,sdc_$(1)_$(2),$(HANDOFF_VIEW_FILES) $(HANDOFF_DIR)/valu_$(2).spef,$(HANDOFF_LIBS_$(2)),$(HANDOFF_DIR)/valu_$(1)_$(2).sdc,$(HANDOFF_ENV) CORNER_ROLE=$(HANDOFF_ROLE_$(2)) VIEW_KIND=sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB_FILES='$(HANDOFF_LIBS_$(2))' $(PNR_CMD) flow/valu/views.tcl)
+handoff_sdc = $(call handoff_stage,sdc_$(1)_$(2),$(HANDOFF_VIEW_FILES) $(HANDOFF_DIR)/valu_$(2).spef,$(HANDOFF_LIBS_$(2)),$(HANDOFF_DIR)/valu_$(1)_$(2).sdc,$(HANDOFF_ENV) CORNER_ROLE=$(HANDOFF_ROLE_$(2)) VIEW_KIND=sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC_FOLDER=$(HANDOFF_SDC_FOLDER) VIEW_LIB_FILES='$(HANDOFF_LIBS_$(2))' $(PNR_CMD) flow/valu/views.tcl)
 
 # Copy a file into the set when its content has changed; $(1) source, $(2) name in the set
 define handoff_copy
 	@cmp -s $(1) $(HANDOFF_DIR)/$(2) || { cp $(1) $(HANDOFF_DIR)/$(2) && echo "handoff: copied $(1) to $(2)"; }
 endef
 
-.PHONY: handoff handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc handoff-check-gds handoff-check-netlist
-handoff handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc handoff-check-gds handoff-check-netlist: NUM_CORES = $(HANDOFF_THREADS)
+.PHONY: handoff handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc handoff-check-gds handoff-check-netlist handoff-check-dropin
+handoff handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc handoff-check-gds handoff-check-netlist handoff-check-dropin: NUM_CORES = $(HANDOFF_THREADS)
 
 # The set takes the routed databases as they stand and never runs the layout
 # stages, so it can't rebuild a database from a changed checkout unseen.
@@ -69,7 +72,7 @@ handoff:
 	  test -s $$file || { echo "handoff: no $$file, run make valu-final and lane-views first"; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/model_sdc
-	@for mode in $(HANDOFF_MODES); do grep -v set_driving_cell constraints/valu_$$mode.sdc > $(HANDOFF_WORK)/model_sdc/valu_$$mode.sdc || exit 1; done
+	@for mode in $(HANDOFF_MODES); do grep -v set_driving_cell $(HANDOFF_SDC_FOLDER)/valu_$$mode.sdc > $(HANDOFF_WORK)/model_sdc/valu_$$mode.sdc || exit 1; done
 	$(call handoff_stage,abstract,$(VALU_RESULTS)/8_final.odb flow/valu/views.tcl,,$(HANDOFF_DIR)/valu.lef,$(HANDOFF_ENV) VIEW_KIND=abstract $(PNR_CMD) flow/valu/views.tcl)
 	$(call handoff_extract,SS)
 	$(call handoff_extract,FF)
@@ -113,7 +116,7 @@ handoff:
 HANDOFF_ARC_TOLERANCE_PS ?= 10
 HANDOFF_CHECK_ENV = env PNR_CMD='$(PNR_CMD)' NUM_CORES=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
   TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' MAKE_TRACKS=$(MAKE_TRACKS) PLACE_SITE=$(PLACE_SITE) \
-  LIBS_SLOW='$(VALU_LIBS_SS)' LIBS_FAST='$(VALU_LIBS_FF)' SRAM_LIBS='$(SRAM_LIB)' VALU_SDC=$(VALU_SDC) VALU_SHIFT_SDC=constraints/valu_shift.sdc \
+  LIBS_SLOW='$(VALU_LIBS_SS)' LIBS_FAST='$(VALU_LIBS_FF)' SRAM_LIBS='$(SRAM_LIB)' VALU_SDC=$(VALU_SDC) VALU_SHIFT_SDC=$(HANDOFF_SDC_FOLDER)/valu_shift.sdc \
   ARC_TOLERANCE_PS=$(HANDOFF_ARC_TOLERANCE_PS) SRAM_LEFS='$(SRAM_LEF)' FLOORPLAN_REPORT=$(VALU_REPORTS)/2_floorplan.rpt
 
 # Abstract in a parent: pins on the parent's tracks, supply pins on M9, a net over the block on every free M7 track, every shape inside the outline
@@ -136,10 +139,17 @@ handoff-check-gds:
 handoff-check-netlist:
 	@$(HANDOFF_CHECK_ENV) tests/handoff/run_checks.sh netlist
 
+# Abstract against the one that it replaces: outline, and each pin's direction, use, layers and rectangles
+handoff-check-dropin:
+	@$(HANDOFF_CHECK_ENV) tests/handoff/run_checks.sh dropin
+
 # Every check, with a verdict at the end
+# The base grade has no earlier abstract to compare with, so it runs no drop-in check.
+HANDOFF_CHECKS = lef liberty sdc gds netlist
+
 handoff-check:
 	@failed=""; \
-	for check in lef liberty sdc gds netlist; do \
+	for check in $(HANDOFF_CHECKS); do \
 	  $(HANDOFF_CHECK_ENV) tests/handoff/run_checks.sh $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \

@@ -182,7 +182,7 @@ if {$kind eq "abstract"} {
 } elseif {$kind eq "sdc"} {
   # Resolve the mode's constraints on the routed top
   set mode $::env(VIEW_MODE)
-  read_sdc constraints/valu_$mode.sdc
+  read_sdc $::env(VIEW_SDC_FOLDER)/valu_$mode.sdc
   read_spef $out/valu_$corner.spef
   set resolved $work/valu_${mode}_${corner}_resolved.sdc
   write_sdc -digits 4 $resolved

@@ -83,6 +83,51 @@ def break_outline(text, pin, excess):
     return text
 
 
+def break_dropin(text, fault, pin, supply, pitch):
+    # Change one thing that a parent relies on when it swaps the abstract
+    size = re.search(r"^(\s*SIZE\s+)(\S+)(\s+BY\s+)(\S+)(\s*;)", text, re.M)
+    if not size:
+        sys.exit("break: no SIZE in the abstract")
+    name = supply if fault == "supply" else pin
+    block = re.search(rf"^  PIN {re.escape(name)}\n.*?^  END {re.escape(name)}\n", text, re.M | re.S)
+    if fault != "outline" and not block:
+        sys.exit(f"break: no pin {name}")
+    if fault == "move":
+        # Move the pin one track along its edge
+        width = float(size.group(2))
+
+        def move(match):
+            x0, y0, x1, y1 = match.groups()
+            if min(float(x0), float(x1)) <= 0 or max(float(x0), float(x1)) >= width:
+                return f"RECT  {x0} {float(y0) + pitch:.3f} {x1} {float(y1) + pitch:.3f}"
+            return f"RECT  {float(x0) + pitch:.3f} {y0} {float(x1) + pitch:.3f} {y1}"
+
+        moved = re.sub(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", move, block.group(0))
+        text = text.replace(block.group(0), moved)
+        print(f"break: pin {pin} moved one track ({pitch} um) along its edge")
+    elif fault == "remove":
+        text = text.replace(block.group(0), "")
+        print(f"break: pin {pin} removed")
+    elif fault == "outline":
+        wider = f"{float(size.group(2)) + 0.054:.3f}"
+        text = text[:size.start()] + size.group(1) + wider + size.group(3) + size.group(4) + size.group(5) + text[size.end():]
+        print(f"break: SIZE {size.group(2)} BY {size.group(4)} made {wider} BY {size.group(4)}, one site wider")
+    elif fault == "supply":
+        rect = re.search(r"^\s*RECT[^\n]*\n", block.group(0), re.M)
+        if not rect:
+            sys.exit(f"break: no rectangle on pin {supply}")
+        text = text.replace(block.group(0), block.group(0).replace(rect.group(0), "", 1))
+        print(f"break: one strap of supply pin {supply} removed ({rect.group(0).strip()})")
+    else:
+        rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", block.group(0))
+        if not rect:
+            sys.exit(f"break: no rectangle on pin {pin}")
+        cut = f"RECT  {rect.group(1)} {rect.group(2)} {rect.group(3)} ;"
+        text = text.replace(block.group(0), block.group(0).replace(rect.group(0), cut, 1))
+        print(f"break: a rectangle of pin {pin} cut to three numbers ({cut})")
+    return text
+
+
 def break_gds(source, copy, rename, drop):
     # Rename the top cell, or drop one instance of a cell from it
     import klayout.db as db
@@ -128,7 +173,7 @@ def break_spef(text, net):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["lef", "liberty", "sdc", "outline", "gds", "netlist", "spef"])
+    parser.add_argument("kind", choices=["lef", "liberty", "sdc", "outline", "dropin", "gds", "netlist", "spef"])
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--track", type=int, default=116, help="free M7 track to close")
@@ -137,6 +182,9 @@ def main():
     parser.add_argument("--delay", type=float, default=30.0, help="ps added to the output's delays")
     parser.add_argument("--reference", default="u_intake.head[3]$_DFFE_PP_/CLK", help="register clock pin inside the block")
     parser.add_argument("--excess", type=float, default=0.023, help="um past the north edge for the outline break")
+    parser.add_argument("--fault", default="move", choices=["move", "remove", "outline", "supply", "unparsed"],
+                        help="change for the drop-in break")
+    parser.add_argument("--pitch", type=float, default=0.048, help="track pitch in um for a moved pin")
     parser.add_argument("--rename", help="new name of the GDS top cell")
     parser.add_argument("--drop", help="cell of which one instance is dropped from the GDS top cell")
     parser.add_argument("--cell", default="valu_lane", help="cell whose first instance gets an unknown master")
@@ -154,6 +202,8 @@ def main():
         text = break_liberty(text, args.pin, args.delay)
     elif args.kind == "outline":
         text = break_outline(text, args.pin, args.excess)
+    elif args.kind == "dropin":
+        text = break_dropin(text, args.fault, args.pin, args.supply, args.pitch)
     elif args.kind == "netlist":
         text = break_netlist(text, args.cell)
     elif args.kind == "spef":

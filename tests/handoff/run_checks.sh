@@ -154,7 +154,12 @@ netlist_check() {
         NETLIST_MACROS="$macros" $PNR_CMD tests/handoff/netlist_readback.tcl
 }
 
-check=${1:?name a check: lef, liberty, sdc, gds or netlist}
+# Abstract against the one that it replaces; $1 log, $2 abstract, $3 earlier abstract
+dropin_check() {
+    run_check dropin "$1" python3 tests/handoff/lef_dropin.py "$2" --reference "$3"
+}
+
+check=${1:?name a check: lef, liberty, sdc, gds, netlist or dropin}
 start=$(date +%s)
 rm -rf "$work/$check" "$work/broken_$check"
 mkdir -p "$work/$check" "$work/broken_$check" "$work/lef" "$work/liberty" "$work/sdc" "$work/netlist"
@@ -244,8 +249,36 @@ case $check in
         expect_failure "netlist with an unknown cell" "valu links with no missing cell, pin or port|valu_lane_unknown" \
             netlist_check "$logs/valu_broken_netlist.log" valu SS "$broken/valu.v" "$HANDOFF_DIR/valu_SS.spef"
         ;;
+    dropin)
+        if [ -z "${DROPIN_REFERENCE:-}" ]; then
+            echo "dropin: no earlier abstract named in DROPIN_REFERENCE, so the check can't run"
+            echo "handoff check dropin: FAILED"
+            exit 1
+        fi
+        expect_pass "valu.lef against $DROPIN_REFERENCE" dropin_check "$logs/dropin.log" "$HANDOFF_DIR/valu.lef" "$DROPIN_REFERENCE"
+
+        # Move a pin one track, remove it, widen the outline, drop a supply strap, cut a line short
+        for fault in move remove outline supply unparsed; do
+            python3 tests/handoff/break_view.py dropin "$HANDOFF_DIR/valu.lef" "$broken/valu_$fault.lef" --fault "$fault" \
+                --pin op_valid --supply VDD || exit 1
+        done
+        expect_failure "abstract with op_valid one M4 track up" "same layers and rectangles on every signal pin|op_valid" \
+            dropin_check "$logs/dropin_move.log" "$broken/valu_move.lef" "$DROPIN_REFERENCE"
+        expect_failure "abstract without op_valid" "every pin of the reference present|op_valid" \
+            dropin_check "$logs/dropin_remove.log" "$broken/valu_remove.lef" "$DROPIN_REFERENCE"
+        expect_failure "abstract one site wider" "same macro and outline|SIZE" \
+            dropin_check "$logs/dropin_outline.log" "$broken/valu_outline.lef" "$DROPIN_REFERENCE"
+        expect_failure "abstract with one VDD strap removed" "same layers and rectangles on every supply pin|VDD" \
+            dropin_check "$logs/dropin_supply.log" "$broken/valu_supply.lef" "$DROPIN_REFERENCE"
+        expect_failure "abstract with a rectangle of three numbers" "both abstracts read|line" \
+            dropin_check "$logs/dropin_unparsed.log" "$broken/valu_unparsed.lef" "$DROPIN_REFERENCE"
+
+        # Name an earlier abstract that does not exist
+        expect_failure "earlier abstract missing" "both abstracts read|No such file" \
+            dropin_check "$logs/dropin_missing.log" "$HANDOFF_DIR/valu.lef" "$broken/missing.lef"
+        ;;
     *)
-        echo "handoff check: unknown check $check, one of lef, liberty, sdc, gds, netlist"
+        echo "handoff check: unknown check $check, one of lef, liberty, sdc, gds, netlist, dropin"
         exit 2
         ;;
 esac
