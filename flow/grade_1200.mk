@@ -50,6 +50,11 @@ valu-floorplan: valu-pin-def
 valu-pin-def:
 	@test -s $(VALU_PIN_DEF) || { echo "valu pins: no $(VALU_PIN_DEF), run make eco1 first"; exit 1; }
 
+# Placement steps of the grade's own
+VALU_PLACE_STEPS = flow/valu/place_1200.tcl
+VALU_ENV += VALU_PLACE_STEPS=$(VALU_PLACE_STEPS)
+VALU_LAYOUT_FILES += $(VALU_PLACE_STEPS)
+
 # Overflow left to detailed routing
 # After repair at global route, one or two tracks stay over in a few gcells
 # that an SRAM partly covers, at the pin edges of the pair channels and of

@@ -79,6 +79,11 @@ puts "Placement: scan stitch"
 source flow/valu/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $::env(VALU_PLACE_DENSITY)
 
+# Take a grade's own placement steps, where it sets them
+if {[info exists ::env(VALU_PLACE_STEPS)] && $::env(VALU_PLACE_STEPS) ne ""} {
+  source $::env(VALU_PLACE_STEPS)
+}
+
 # Buffer the ports and repair slew and load
 puts "Placement: port buffers and design repair"
 estimate_parasitics -placement
