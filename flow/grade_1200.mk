@@ -63,6 +63,12 @@ VALU_LAYOUT_FILES += $(VALU_PLACE_STEPS)
 # on any violation, so it decides whether those tracks were there.
 VALU_OVERFLOW_TRACKS = 8
 
+# Setup repair on the extracted wires
+# Sign-off read ld_valid into u_intake.ops_before_load[0] at -1.1 ps where the
+# flow's final stage read more than +3.8 ps, because each picks the budgets'
+# reference register from its own extraction.
+VALU_ECO_SETUP_MARGIN = 10
+
 # Top layout settings
 # At 833 ps the first repair left the counters' carry chains 55 ps short after
 # global routing. The grade's settings let repair run more rounds and pay more

@@ -50,6 +50,15 @@ puts "ECO: hold repair"
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(VALU_ECO_HOLD_MARGIN)
+
+# Repair setup on the same wires, and then slew and load, where a setup margin is set
+# Sign-off picks the port budgets' reference register from its own extraction, and on the grade's top it read a load port path 5 ps worse than the flow's final stage did. One hold buffer of that top also took a 378 ps slope from a NAND2 far away.
+if {$::env(VALU_ECO_SETUP_MARGIN) ne ""} {
+  puts "ECO: setup repair"
+  repair_timing -setup -setup_margin $::env(VALU_ECO_SETUP_MARGIN)
+  puts "ECO: slew and load repair"
+  repair_design
+}
 puts [format "ECO: after repair, setup %.1f ps at SS, hold %.1f ps at FF" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
