@@ -98,7 +98,7 @@ proc keep_worst {name key value min_max} {
 }
 
 # Measure each clock's insertion delay, earliest and latest
-# The flat top takes its registers' clock pins, the model its clock tree paths.
+# The flat top takes the clock pins of its flops and latches, the model its clock tree paths, which count the scan lockup latches too.
 proc insertion {clock} {
   if {$::side eq "model"} {
     with_output_to_variable text { report_clock_latency -clock $clock -include_internal_latency }
@@ -109,7 +109,7 @@ proc insertion {clock} {
   }
   set early {}
   set late {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
     lappend early [get_property $pin arrival_min_rise]
     lappend late [get_property $pin arrival_max_rise]
   }
