@@ -16,19 +16,19 @@ valu,timed_endpoints,33812
 valu,wire_length_um,1.02775e+06
 valu_1200,bench_mixed_ops_per_cycle,0.836
 valu_1200,bench_ops_per_cycle,1
-valu_1200,cell_area_um2,4205.98
+valu_1200,cell_area_um2,3989.37
 valu_1200,core_area_um2,83772.5
 valu_1200,die_area_um2,84967.1
-valu_1200,excepted_endpoints,13654
+valu_1200,excepted_endpoints,13639
 valu_1200,exceptions,18
-valu_1200,hold_slack_ns,0.009978
+valu_1200,hold_slack_ns,0.011375
 valu_1200,max_delays_ns,9.583
 valu_1200,period_ns,0.833
-valu_1200,power_mw,124.576
-valu_1200,setup_slack_ns,0.017801
-valu_1200,synth_cells,13768
-valu_1200,timed_endpoints,34016
-valu_1200,wire_length_um,1.04098e+06
+valu_1200,power_mw,124.745
+valu_1200,setup_slack_ns,0.001232
+valu_1200,synth_cells,13214
+valu_1200,timed_endpoints,34001
+valu_1200,wire_length_um,1.04434e+06
 valu_eco1,bench_mixed_ops_per_cycle,0.836
 valu_eco1,bench_ops_per_cycle,1
 valu_eco1,cell_area_um2,3918.46
@@ -56,15 +56,15 @@ valu_lane,setup_slack_ns,0.022131
 valu_lane,synth_cells,13332
 valu_lane,timed_endpoints,10497
 valu_lane,wire_length_um,78945.4
-valu_lane_1200,cell_area_um2,2332
+valu_lane_1200,cell_area_um2,2335.53
 valu_lane_1200,core_area_um2,3389.41
 valu_lane_1200,die_area_um2,3448.81
 valu_lane_1200,excepted_endpoints,0
 valu_lane_1200,exceptions,1
-valu_lane_1200,hold_slack_ns,0.008363
+valu_lane_1200,hold_slack_ns,0.008621
 valu_lane_1200,period_ns,0.833
-valu_lane_1200,power_mw,9.58345
-valu_lane_1200,setup_slack_ns,0.015613
-valu_lane_1200,synth_cells,13346
+valu_lane_1200,power_mw,9.58457
+valu_lane_1200,setup_slack_ns,0.014567
+valu_lane_1200,synth_cells,13232
 valu_lane_1200,timed_endpoints,10497
-valu_lane_1200,wire_length_um,79291.8
+valu_lane_1200,wire_length_um,78271.3
