@@ -31,17 +31,29 @@ SIGNOFF_STEPS = lane-views +signoff-lane valu-final valu-image-route \
   +signoff-valu@signoff-lane eco1 +signoff-eco1@signoff-lane \
   eco1-handoff eco1-handoff-check eco1-targets eco1-flat-timing \
   scan-sim eco1-scan-sim-valu eco1-xprop-sim eco1-bench-four-state \
-  g1200-lane-views +g1200-signoff-lane g1200-valu-final g1200-valu-image-route \
+  $(SIGNOFF_GRADE_STEPS)
+SIGNOFF_GRADE_STEPS = g1200-lane-views +g1200-signoff-lane g1200-valu-final g1200-valu-image-route \
   +g1200-signoff-valu@g1200-signoff-lane \
   g1200-handoff g1200-handoff-check g1200-targets \
   g1200-scan-sim g1200-scan-sim-valu g1200-xprop-sim g1200-bench-four-state \
   g1200-flat-timing@g1200-signoff-lane,g1200-signoff-valu
 
-.PHONY: signoff signoff-lane signoff-valu signoff-eco1
+# The 1,200 MHz grade alone
+# make signoff-g1200 builds only what the grade reads from the base (the
+# tile's views, release 1.0.1's top and the ECO, whose routed top gives the
+# pins, and the ECO's abstract, which the drop-in check compares with), then
+# runs the grade's steps as make signoff does.
+SIGNOFF_GRADE_BASE = lane-views valu-final eco1 eco1-handoff
+
+.PHONY: signoff signoff-g1200 signoff-lane signoff-valu signoff-eco1
 
 signoff:
 	@MAKE="$(MAKE)" flow/run_steps.sh build/signoff $(SIGNOFF_STEPS); rc=$$?; \
 	echo "signoff:$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS),) exit $$rc"; exit $$rc
+
+signoff-g1200:
+	@MAKE="$(MAKE)" flow/run_steps.sh build/signoff $(SIGNOFF_GRADE_BASE) $(SIGNOFF_GRADE_STEPS); rc=$$?; \
+	echo "signoff-g1200:$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS),) exit $$rc"; exit $$rc
 
 # Each level's configuration follows the grade, and so does its run folder
 signoff-lane:
