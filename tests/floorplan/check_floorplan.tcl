@@ -218,8 +218,8 @@ proc scan_loads {net} {
         lappend found [list $inst SI $inversions]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list $inst D $inversions]
-      } elseif {[regexp {^(BUF|HB)} $master] || [regexp {^INV} $master]} {
-        set step [regexp {^INV} $master]
+      } elseif {[regexp {^(BUF|HB)} $master] || [regexp {^(CK)?INV} $master]} {
+        set step [regexp {^(CK)?INV} $master]
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [list [$out getNet] [expr {$inversions + $step}]]
