@@ -7,8 +7,9 @@ Rows R4 are faults found in the design after its first sign-off, rows R5
 faults in the hand-off set of release 1.0, and rows R6 faults found while
 making the functional ECO of release 1.1. Rows R7 are faults in the budgets
 of the 1,200 MHz grade: R7-1 to R7-3 found in a review of the grade's plan,
-and R7-4 to R7-11 in a review of the specification's section on the grade
-by a reviewer who had no part in it. Each row gives the failing
+R7-4 to R7-11 in a review of the specification's section on the grade by a
+reviewer who had no part in it, and R7-12 to R7-16 while closing the
+grade's layouts. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked *not yet* has no run behind it so far.
 
@@ -303,8 +304,9 @@ that covers it. A cover marked *not yet* has no run behind it so far.
      - The tile's broadcast budgets are derived as a chain from the delays
        measured at 833 ps (specification, *1,200 MHz grade*).
      - flat timing of the grade, broadcast into ``u_lane3`` and
-       ``u_lane7`` (+99.5 and +74.1 ps on the first pass, on the router's
-       extraction); tile closed to the derived budgets: not yet
+       ``u_lane7`` (+175.7 and +174.0 ps at SS on the closed layouts);
+       grade tile sign-off at the derived budgets (record *1,200 MHz grade,
+       closure*)
    * - R7-2
      - The ``rf_rdata`` budget of 480 ps rested on 320 ps of SRAM clock to
        output, where the constraints apply 348 ps at SS, and left out the
@@ -313,8 +315,9 @@ that covers it. A cover marked *not yet* has no run behind it so far.
      - Every SRAM figure is taken from the constraints as applied and from
        the SRAM clock arrival that flat timing measures; the grade's
        ``rf_rdata`` budget is 540 ps.
-     - flat timing, register reads into the tiles (+30.8 ps on the grade's
-       first pass, +77.3 ps on release 1.1); tile closed to 540 ps: not yet
+     - flat timing, register reads into the tiles (+38.9 ps at SS on the
+       grade's closed layouts, +77.3 ps on release 1.1); grade tile sign-off
+       at 540 ps
    * - R7-3
      - A fix of the gap between flat timing and sign-off in the flow's
        extraction or scripts would change the base grade's databases,
@@ -324,7 +327,7 @@ that covers it. A cover marked *not yet* has no run behind it so far.
        through make variables that only the grade's settings set; the base
        grade keeps the flow's extraction.
      - record *Flat timing against sign-off*; byte-for-byte rebuild of the
-       base grade in the release run of the grade: not yet
+       base grade in the release run of release 1.2
    * - R7-4
      - A tile closed to 530 ps in and 195 ps out may take 80 ps in each
        feed-through, so the fourth tile can see 101 + 238 + 3 x 81 = 582 ps
@@ -336,8 +339,9 @@ that covers it. A cover marked *not yet* has no run behind it so far.
        the 80 ps budget within ``bc_in``. With ``bc_in`` at 475 ps and
        ``bc_out`` at 250 ps, the first hop may take at most 131 ps, which
        the top's layout must reach before the tile is closed.
-     - flat timing of the grade's next top layout, first hop and
-       broadcast into both fourth tiles: not yet
+     - flat timing of the grade's closed layouts, ``bc_in`` at every tile
+       (fourth tiles by 471.4 ps) and the broadcast into both fourth tiles;
+       the first hop alone is bounded only in the layout (R7-14)
    * - R7-5
      - The ``res_data`` budget took the w pair's wire with the w pair's
        30 ps of clock credit, while a bound of 499 ps of wire with the x
@@ -346,8 +350,8 @@ that covers it. A cover marked *not yet* has no run behind it so far.
      - The budget is the largest over the pairs of each pair's own wire,
        setup and clock credit: 539.2 ps for the w pair and 532.6 ps for the
        x pair, so 540 ps holds.
-     - flat timing, results to the SRAMs (+37.1 ps on the first pass); tile
-       closed to 540 ps: not yet
+     - flat timing, results to the SRAMs (+77.2 ps at SS, +47.1 ps of hold
+       at FF on the closed layouts); grade tile sign-off at 540 ps
    * - R7-6
      - The SRAM's 10% was applied to its clock to output and not to its
        setup, and the specification did not say which rule holds.
@@ -365,8 +369,8 @@ that covers it. A cover marked *not yet* has no run behind it so far.
      - ``res_data`` gets a minimum output delay of -65 ps, and the inputs
        driven by top registers -10 ps (the earliest top register is 8.3 ps
        before the mean at FF).
-     - flat timing hold at FF (+8.8 ps on the first pass); tile closed to
-       the new minimums: not yet
+     - flat timing hold at FF (+8.1 ps on the closed layouts); grade tile
+       sign-off at the new minimums (+8.6 ps of hold at FF)
    * - R7-8
      - The scan budgets between tiles subtracted the channel where it must
        be added: 240 ps out and 560 ps in miss by 10 ps in ``func``, and
@@ -374,8 +378,8 @@ that covers it. A cover marked *not yet* has no run behind it so far.
      - minor
      - The output budget is the period less the uncertainty and the input
        budget, plus the channel, rounded up: 250 ps and 2,300 ps.
-     - flat timing of both modes (scan links into the tiles); tile closed
-       to the new budgets: not yet
+     - flat timing of both modes (scan links into the tiles); grade tile
+       sign-off at the new budgets
    * - R7-9
      - At 833 ps, 24 cycles of ``core_clk`` last 20.0 ns, so the stated
        minimum core reset of 24 cycles and 22.5 ns no longer agree.
@@ -397,4 +401,49 @@ that covers it. A cover marked *not yet* has no run behind it so far.
      - minor
      - SLVT is never named in ``VT_LIST``; it may enter only in a last
        in-place swap that stops before 25% of a level's cells.
-     - ``make g1200-targets`` (0% SLVT at both levels of the first pass)
+     - ``make g1200-targets`` (0% SLVT at both levels of the closed
+       layouts)
+   * - R7-12
+     - The router takes the budgets' reference register late at launch and
+       early at capture, so it read each tile feed-through 36 ps short of
+       the 80 ps that the specification gives it, and repaired on the
+       difference.
+     - major
+     - The tile's layout constraints count ``bc_out``'s budget from the
+       arrival that starts ``bc_in``'s, the late one for setup at SS and the
+       early one for hold at FF; sign-off's reading is unchanged.
+     - tile sign-off ``slack`` (feed-through +14.6 ps at SS)
+   * - R7-13
+     - A minimum input delay of 0 on ``rf_rdata`` put two hold buffers on
+       each read path in the tile, and the top then missed setup by 57 ps
+       on the register reads.
+     - major
+     - The minimum is 100 ps, since an SRAM's data can't change sooner than
+       137 ps after the mean at FF.
+     - top sign-off ``slack``; flat timing hold at FF, register reads
+   * - R7-14
+     - Each broadcast launch register stood beside one tile row, and the hop
+       to the other row ran on INVx1 stages, so ``bc_in`` reached the fourth
+       tiles 56 to 64 ps after the tile's 475 ps budget.
+     - major
+     - The grade's placement moves each launch register midway between its
+       two first tiles, and its layout constraints bound the first hop at
+       232 ps.
+     - flat timing of the grade, ``bc_in`` at every tile (fourth tiles by
+       471.4 ps on sign-off's extraction)
+   * - R7-15
+     - Sign-off picks the budgets' reference register from its own
+       extraction, and read a load port path 5 ps worse than the flow's
+       final stage.
+     - minor
+     - The grade's repair on the extracted wires keeps 10 ps of setup
+       margin.
+     - top sign-off ``slack``
+   * - R7-16
+     - With every broadcast launch register moved to the same midpoint, the
+       156 registers and their drivers were packed into 5 x 14 um, and the
+       top's static drop on VDD reached 1.518% against 1.5%.
+     - major
+     - The registers spread over a grid of 12 columns and 13 rows west of
+       the midpoint.
+     - top sign-off ``ir`` (1.37% on VDD and VSS)

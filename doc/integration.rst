@@ -10,7 +10,9 @@ top. The ports and their behaviour are in the interface guide
 in the specification (*Jadraque-VALU specification*).
 
 Figures in this guide come from the whole sign-off of release 1.1 (see
-the run record *Release 1.1*). Every figure that rests on the SRAMs' timing or
+the run record *Release 1.1*), except in the section on the 1,200 MHz grade,
+whose figures come from its own sign-off (run record *1,200 MHz grade,
+closure*). Every figure that rests on the SRAMs' timing or
 power is an estimate, because the kit's SRAM views are typical only.
 
 Changes in release 1.1
@@ -40,6 +42,74 @@ your floorplan and power grid need no change. What changes for you:
    * - the macro's own sign-off
      - setup 24.6 ps at SS, hold 9.6 ps at FF
      - setup 24.7 ps at SS, hold 7.8 ps at FF
+
+The 1,200 MHz grade
+-------------------
+
+Release 1.2 adds a grade of release 1.1 for a ``core_clk`` of 1,200 MHz.
+Its function, register map, ports, outline, pins and supply pins are
+release 1.1's: the grade's abstract is compared with release 1.1's pin by
+pin, so it drops into the same place in your floorplan with no wire moved.
+Inside, the placement, the clock trees and the cells differ, and each grade
+has its own views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1,066.67 MHz (release 1.1)
+     - 1,200 MHz (release 1.2)
+   * - ``core_clk`` period
+     - 937.5 ps
+     - 833 ps
+   * - ``op_*`` budget outside the macro
+     - 375 ps
+     - 334 ps
+   * - ``ld_*``, ``ex_*`` budget outside the macro
+     - 470 ps
+     - 418 ps
+   * - ``fab_clk``, ``ahb_*``, shift mode
+     - 3.75 ns, 1.69 ns, 5 ns
+     - the same
+   * - minimum ``core_rst_n`` pulse
+     - 24 cycles of ``core_clk`` and 6 of ``fab_clk`` (22.5 ns)
+     - 28 cycles of ``core_clk`` and 6 of ``fab_clk`` (22.5 ns)
+   * - ``core_clk`` insertion delay at SS
+     - 607.2 ps
+     - 592.4 ps
+   * - power at the sustained workload, TT
+     - 109.2 mW
+     - 124.10 mW (at most 129 mW)
+   * - static drop of the top, VDD and VSS
+     - 1.11% and 1.19%
+     - 1.37% and 1.37%
+   * - threshold voltages
+     - RVT and LVT, no SLVT
+     - RVT and LVT, no SLVT (tile 5,822 LVT of 15,050 cells, top 11,378 LVT of 31,329 cells)
+   * - scan chains 8 to 10
+     - 1,341, 1,374 and 1,341 flops
+     - 1,352 flops each
+   * - the macro's own sign-off, setup at SS and hold at FF
+     - 24.7 ps and 7.8 ps
+     - 16.0 ps and 5.8 ps
+   * - views
+     - ``make eco1-handoff``, in ``build/eco1/handoff``
+     - ``make g1200-handoff``, in ``build/valu_1200/handoff``
+
+To take the faster grade:
+
+- Swap the views for the grade's set, and time the macro with the grade's
+  models and SDC of each mode. The tighter budgets above are the part of
+  the cycle that the macro leaves you.
+- Run ``core_clk`` at 833 ps. The core reset keeps its 22.5 ns, which is now
+  28 cycles.
+- Allow for the higher current in your grid. The supply straps and their
+  pitch are the same.
+- Regenerate your scan patterns from the grade's netlist. The chains keep
+  their ports and their clocks, but the top's chains were stitched again by
+  location, so their lengths and order differ from release 1.1's.
+- Nothing changes in the floorplan, the routing around the macro, the
+  register map or the protocol of any port.
 
 Views
 -----

@@ -848,14 +848,25 @@ feed-through. With ``F`` at 80 ps and the 475 ps input that the grade tile
 takes on its deepest input path (330 ps from ``bc_in_a_sel`` to the operand
 register), the first hop may take at most 131 ps on either row.
 
-The grade's first layout was built and signed off with the base grade's
-tile budgets scaled to 833 ps (427 ps for ``rf_rdata``, 462 ps for
-``bc_in``, 231 ps for ``bc_out``, 533 ps for ``res_data``), before this
-derivation. In it the first hop takes 153 to 238 ps, through small
-inverters with slews of 100 to 150 ps, and ``bc_in`` reaches the fourth tile
-at up to 530 ps (505 ps in the upper row). The top's layout is repaired on
-that hop until flat timing shows at most 131 ps on both rows, and only then
-is the tile closed to the budgets above.
+Each launch register drives the first tile of both rows, 127 um apart. In
+the grade's earlier layouts the registers stood beside one row and the hop to
+the other took 153 to 238 ps through small inverters, so ``bc_in`` reached
+the fourth tiles up to 64 ps after 475 ps (flat timing on the router's
+extraction). The grade's placement therefore
+moves the launch registers between their two first tiles before repair,
+spread over a grid of 12 columns and 13 rows west of the midpoint so that
+their current is not drawn from one spot of the grid, and its layout
+constraints bound each register's clock pin to those tiles' pins at 232 ps,
+the launch and the first hop of the chain. In the grade's layout ``bc_in``
+reaches the first tiles 260 to 286 ps after the mean and the fourth tiles by
+472 ps (flat timing on sign-off's extraction).
+
+A feed-through is timed from pin to pin. Both of its budgets count from the
+same reference register, and the router takes that register's clock late on
+one side of the path and early on the other, which would take 30 to 40 ps
+from every feed-through. The tile's layout constraints therefore count
+``bc_out``'s budget from the arrival that starts ``bc_in``'s, as sign-off
+does.
 
 The 480 ps that ``rf_rdata`` had at 937.5 ps rested on 320 ps of SRAM clock
 to output, which is the typical figure scaled by 1.45 without the 10% that the
@@ -884,7 +895,7 @@ Threshold voltages
 Synthesis and layout read the cell libraries that the make variable
 ``VT_LIST`` names, RVT and LVT for both levels of both grades. Synthesis maps
 onto both at once, and repair sizes, buffers and swaps cells within them, so
-the grade's first layouts contain no SLVT.
+the grade's layouts contain no SLVT.
 
 .. list-table::
    :header-rows: 1
@@ -916,8 +927,8 @@ SLVT cells must be at most 25% of the cells at each level. The block's share
 is the mean of the two levels' shares, weighted by their cell counts (eight
 tiles and the top), so it stays under 25% whenever both levels do. The target
 checks (``make targets``) count the SLVT cells of each level's latest layout.
-The grade's first tile has 5,697 LVT cells of 15,796, and its first top
-11,335 LVT cells of 31,136, with no SLVT at either level.
+The grade's tile has 5,822 LVT cells of 15,050, and its top 11,378 LVT cells
+of 31,329, with no SLVT at either level.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -950,6 +961,7 @@ section is an estimate.
      - 125.4 mW, against at most 129 mW
 
 With the SRAM estimates kept at 3 mW and 2 mW, the block comes to 122.1 mW.
+The grade's sign-off measured 124.74 mW on its closed layouts.
 
 Static drop grows with the current, and so with the power at the same
 supply. The tile's drop is scaled by its own power (9.58 mW against

@@ -251,3 +251,80 @@ routing overflow. A dash means the stage did not produce the figure.
      - 0
      - 4,206 (top logic)
      - 1,200 MHz grade, first pass
+   * - 1,200 MHz grade tile at the derived budgets, whole sign-off (PASS)
+     - 6d74200
+     - grade tile
+     - GDS and views, sign-off
+     - +14.6 (sign-off), +2.7 (flow)
+     - 0
+     - +8.6 (sign-off), -4.8 (flow)
+     - 0
+     - 0
+     - 2,336
+     - 1,200 MHz grade, closure
+   * - 1,200 MHz grade top on the closed tile, before the first-hop fix (flow only)
+     - 6d74200
+     - grade top
+     - GDS
+     - +5.0 (flow)
+     - 0
+     - +11.3 (flow)
+     - 2 tracks before repair's reroute, then left to detailed routing
+     - 0
+     - \-
+     - 1,200 MHz grade, closure
+   * - 1,200 MHz grade top with the launch registers between the rows and the first-hop bound; whole sign-off (FAIL: setup -1.1 ps, one slew)
+     - 70d72fa
+     - grade top
+     - GDS, sign-off
+     - -1.1 (sign-off), +3.8 (flow)
+     - -1.5
+     - +11.4 (sign-off)
+     - 1 track, left to detailed routing
+     - 0
+     - \-
+     - 1,200 MHz grade, closure
+   * - 1,200 MHz grade top with setup, slew and load repair on the extracted wires; figures recorded, whole sign-off
+     - 1c31871
+     - grade top
+     - GDS, sign-off
+     - +1.2 (sign-off), +4.4 (flow), +1.0 (flat)
+     - 0
+     - +11.4 (sign-off), +10.8 (flat, FF)
+     - 1 track, left to detailed routing
+     - 0
+     - 3,989 (top logic)
+     - 1,200 MHz grade, closure
+   * - 1,200 MHz grade top with the launch registers spread over a grid; figure checks with ``--record``
+     - c8c2630
+     - grade top
+     - GDS, sign-off (figures)
+     - +16.0 (sign-off), +6.4 (flow), +0.9 (flat)
+     - 0
+     - +5.8 (sign-off), +8.1 (flat, FF)
+     - 3 tracks, left to detailed routing
+     - 0
+     - 4,073 (top logic)
+     - 1,200 MHz grade, closure
+   * - release run ``make signoff RELEASE=1`` (base grade and grade tile PASS; grade top of 1c31871 failed ``ir`` and was stopped)
+     - 19bc70c
+     - all
+     - GDS, sign-off with ``--release``
+     - base tile +22.1, 1.0.1 top +24.6, ECO +24.7, grade tile +14.6
+     - 0
+     - +7.4, +9.6, +7.8, +8.6
+     - \-
+     - 0
+     - \-
+     - Release 1.2
+   * - release run ``make signoff-g1200 RELEASE=1`` (grade tile PASS; grade top 30 checks passed, ``record`` failed on a stale row)
+     - 91baf0a
+     - grade
+     - GDS, sign-off with ``--release``
+     - tile +14.6, top +16.0
+     - 0
+     - tile +8.6, top +5.8
+     - 3 tracks at the top, left to detailed routing
+     - 0
+     - 2,336 and 4,073
+     - Release 1.2
