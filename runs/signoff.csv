@@ -19,7 +19,7 @@ valu_1200,bench_ops_per_cycle,1
 valu_1200,cell_area_um2,4073.2
 valu_1200,core_area_um2,83772.5
 valu_1200,die_area_um2,84967.1
-valu_1200,excepted_endpoints,13639
+valu_1200,excepted_endpoints,13636
 valu_1200,exceptions,18
 valu_1200,hold_slack_ns,0.005817
 valu_1200,max_delays_ns,9.583
@@ -27,7 +27,7 @@ valu_1200,period_ns,0.833
 valu_1200,power_mw,124.097
 valu_1200,setup_slack_ns,0.015982
 valu_1200,synth_cells,13214
-valu_1200,timed_endpoints,34001
+valu_1200,timed_endpoints,33998
 valu_1200,wire_length_um,1.04997e+06
 valu_eco1,bench_mixed_ops_per_cycle,0.836
 valu_eco1,bench_ops_per_cycle,1

@@ -153,6 +153,7 @@ sign-off and judges every level.
 | `make eco1-cones-check` | the ECO's cone comparison on the real netlists and on broken copies that must fail |
 | `make eco1-handoff`, `make eco1-handoff-check`, `make eco1-targets`, `make eco1-flat-timing`, `make eco1-scan-sim-valu`, `make eco1-xprop-sim`, `make eco1-bench-four-state` | the hand-off set of release 1.1 and the own scripts, on the ECO's layout |
 | `make signoff` | both grades from the checkout to GDS and through their sign-offs: the base tile, release 1.0.1's top and the ECO on it, then the 1,200 MHz grade's tile and top, with every own script on the ECO's and the grade's layouts; each top's sign-off starts only once its grade's tile sign-off has ended, and only if it passed; it runs outside CI, and `make signoff RELEASE=1` signs off every level with the release bars |
+| `make signoff-g1200` | the 1,200 MHz grade's steps of `make signoff`, with only the base builds that the grade reads (the tile's views, release 1.0.1's top, the ECO and its abstract); `RELEASE=1` as above |
 | `make g1200-TARGET` | any tile or top target for the 1,200 MHz grade, in its own build folders; `make g1200-handoff`, `make g1200-handoff-check` (with the drop-in check against release 1.1's abstract), `make g1200-targets`, `make g1200-flat-timing`, `make g1200-scan-sim-valu`, `make g1200-xprop-sim` and `make g1200-bench-four-state` are its hand-off set and own scripts |
 | `make targets`, `make flat-timing` | the own scripts for the targets that sign-off does not measure, and flat timing across both levels |
 | `signoff run signoff/valu_lane.toml`, `signoff run signoff/valu.toml`, `signoff run signoff/valu_eco1.toml`, `signoff run signoff/valu_lane_1200.toml`, `signoff run signoff/valu_1200.toml` | the sign-off of each level, of the ECO against the released routed top, and of the grade's levels |
