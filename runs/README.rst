@@ -302,7 +302,7 @@ routing overflow. A dash means the stage did not produce the figure.
      - +16.0 (sign-off), +6.4 (flow), +0.9 (flat)
      - 0
      - +5.8 (sign-off), +8.1 (flat, FF)
-     - 3 tracks, left to detailed routing
+     - 3 tracks (2 after repair), left to detailed routing
      - 0
      - 4,073 (top logic)
      - 1,200 MHz grade, closure
@@ -324,7 +324,18 @@ routing overflow. A dash means the stage did not produce the figure.
      - tile +14.6, top +16.0
      - 0
      - tile +8.6, top +5.8
-     - 3 tracks at the top, left to detailed routing
+     - 3 tracks (2 after repair) at the top, left to detailed routing
      - 0
      - 2,336 and 4,073
+     - Release 1.2
+   * - release run ``make signoff RELEASE=1`` (SIGNOFF PASS at all five levels; every own script passed)
+     - 5f6c099
+     - all
+     - GDS, sign-off with ``--release``
+     - base tile +22.1, 1.0.1 top +24.6, ECO +24.7, grade tile +14.6, grade top +16.0 (flat +0.9)
+     - 0
+     - +7.4, +9.6, +7.8, +8.6, +5.8 (flat +4.1 at SS, +8.1 at FF)
+     - 3 tracks (2 after repair) at the grade top, left to detailed routing
+     - 0
+     - grade 2,336 and 4,073
      - Release 1.2

@@ -194,8 +194,11 @@ the midpoint (commit c8c2630). After legalization they cover x 23.2 to
 -6.5 ps on the bound, stood at -26.5 ps after the tree and -17.8 ps after
 global route repair, went from -10.2 ps to +6.0 ps in the repair on the
 extracted wires, and ended at +6.4 ps of setup and +10.5 ps of hold with no
-routing violation, after 3 tracks of overflow (M5 and M6, in gcells partly
-under an SRAM) had gone to detailed routing. ``bc_in`` reaches the fourth tiles 467.6 ps after the
+routing violation, after 2 tracks of overflow left by repair (3 after the
+first route) had gone to detailed routing: two horizontal gcell edges just
+inside the pin edge of ``u_rf_b0_w`` (x 307.2 to 308.4 um), where M6 is the
+only horizontal layer over the SRAM, used by the east pair channel's
+write-data and read wiring. ``bc_in`` reaches the fourth tiles 467.6 ps after the
 mean on the router's extraction, under the tile's 475 ps.
 
 The ``--record`` run of that top's figure checks passed the drop with
@@ -293,8 +296,10 @@ top's whole sign-off with ``--release`` on the same GDS: 30 checks passed,
 DRC (0 violations), LVS, the static drop (1.37%), clocks (592.4 ps mean
 arrival, 35.4 ps of skew at the top's registers), coverage and mutants
 among them, and ``record`` failed on ``excepted_endpoints`` (13,636 against
-13,639), which had been recorded from the earlier layout. That row is now
-recorded from this layout.
+13,639), which had been recorded from the earlier layout. With that row
+recorded from this layout (commit 5f6c099), the release run
+``make signoff RELEASE=1`` gave SIGNOFF PASS with ``--release`` (31 checks)
+on the same GDS, and its flat timing repeated the figures above.
 
 Own scripts on the grade's layouts
 ----------------------------------

@@ -24,23 +24,15 @@ MHz grade stays as released in 1.1 and still rebuilds byte for byte.
 *1,200 MHz grade* derives its budgets, and the integration notes compare
 the grades.
 
-Release 1.2 was signed off by two runs from clean checkouts placed beside
-the locked limits (record *Release 1.2*). `make signoff RELEASE=1` at
-commit 19bc70c rebuilt releases 1.0.1 and 1.1 byte for byte and gave
+Release 1.2 is signed off: `make signoff RELEASE=1` at commit 5f6c099,
+from a clean checkout placed beside the locked limits with an empty build
+folder and HOME, rebuilt releases 1.0.1 and 1.1 byte for byte and gave
 SIGNOFF PASS with `--release` for the base tile (28 checks), release
-1.0.1's top (30) and the ECO (31), and for the grade's tile (28); every own
-script passed on both grades' layouts. Its grade top failed the static
-drop (1.518% on VDD against 1.5%), which commit c8c2630 fixed by spreading
-the broadcast launch registers. `make signoff-g1200 RELEASE=1` at commit
-91baf0a rebuilt the grade on that top: the tile again gave SIGNOFF PASS
-with `--release`, and every own script passed, but the top's sign-off
-passed 30 checks and failed `record`, on one figure that had not been
-recorded again after the fix (`excepted_endpoints`, 13,636 against 13,639
-recorded from the earlier layout). The row is now recorded from the fixed
-layout, and a release run with it has not been made, so **the 1,200 MHz
-grade's top is not yet signed off with `--release`**. Its flat timing,
-which waits for that sign-off in `make signoff`, ran on the same layout in
-the working folder and passed.
+1.0.1's top (30), the ECO (31), the grade's tile (28) and the grade's top
+(31), and every own script passed on both grades' layouts (6,772 s, record
+*Release 1.2*). Two earlier release runs found a static drop of 1.518% on
+the grade top, fixed by spreading the broadcast launch registers (commit
+c8c2630), and a figure recorded from the layout before that fix.
 
 Earlier releases: 1.1 (commit a2f80a9) added the `EX_HOLD` counter as a
 functional ECO on the routed top of 1.0.1 (commit 09d8335), which followed
@@ -52,14 +44,14 @@ Figures for the 1,066.67 MHz grade are those of release 1.1's release run
 (commit a2f80a9, record *Release 1.1*), which the release run of 1.2
 repeats byte for byte. Figures for the 1,200 MHz grade are from its
 sign-offs and own scripts on the closed layouts (commit 91baf0a, record
-*1,200 MHz grade, closure*) and its release run at commit 91baf0a (record
-*Release 1.2*). All are at the slow corner (SS,
+*1,200 MHz grade, closure*) and the release run at commit 5f6c099 (record
+*Release 1.2*), which repeated them. All are at the slow corner (SS,
 0.63 V, 100 C) with 5% derates unless the row says otherwise.
 
 | Target | Specification | 1,066.67 MHz (release 1.1) | 1,200 MHz (release 1.2) |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS with `--release` (28 checks) | SIGNOFF PASS with `--release` (28 checks), in both release runs |
-| Sign-off, top | SIGNOFF PASS | ECO: SIGNOFF PASS with `--release` (31 checks); release 1.0.1 rebuilt: SIGNOFF PASS with `--release` (30 checks) | 30 checks pass with `--release`; `record` fails on one figure recorded from the earlier layout (see above) |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS with `--release` (28 checks) | SIGNOFF PASS with `--release` (28 checks), release run at 5f6c099 |
+| Sign-off, top | SIGNOFF PASS | ECO: SIGNOFF PASS with `--release` (31 checks); release 1.0.1 rebuilt: SIGNOFF PASS with `--release` (30 checks), both in the release run at 5f6c099 | SIGNOFF PASS with `--release` (31 checks), release run at 5f6c099 |
 | Drop-in | same outline, pins and pin order as the release it replaces | ECO's `[frozen]` against release 1.0.1's routed top passes (597 cells added, none moved) | `[frozen]` against release 1.1's routed top passes (ports, pins, pin order, outline); the abstract matches release 1.1's in outline and all 2,256 pins (`make g1200-handoff-check`) |
 | Locked limits and goals | compared | LOCK PASS; tile die 3,448.8 um2 (at most 3,449), top 84,967.1 um2 (at most 84,968) | LOCK PASS; the same die areas and goals |
 | Core clock setup | 937.5 ps, 833 ps | tile +22.1 ps, top +24.7 ps | tile +14.6 ps, top +16.0 ps |
@@ -71,7 +63,7 @@ sign-offs and own scripts on the closed layouts (commit 91baf0a, record
 | Insertion delay | mean at the top's registers 595 ps, within 50 ps | 607.2 ps (sign-off goal) | 592.4 ps (sign-off goal); 592.6 ps in flat timing |
 | Static IR drop | 0.5% tile, 1.5% top, per rail | tile 0.21% and 0.19%, top 1.11% and 1.19% | tile 0.19% and 0.19%, top 1.37% and 1.37% |
 | Power at TT on the workload | reported; 1,200 MHz at most 129 mW | 109.2 mW | tile 9.58 mW, top 124.10 mW |
-| Global routing overflow before detailed routing | none | none at either level | tile none; top 3 tracks (M5 and M6) in gcells partly under an SRAM after repair, left to detailed routing, which ended with no violation |
+| Global routing overflow before detailed routing | none | none at either level | tile none; top 3 tracks after the first route and 2 after repair, horizontal, in gcells just inside the pin edge of `u_rf_b0_w`, left to detailed routing, which ended with no violation |
 | Outline, utilization, channels, free M7 tracks, facing pins | frozen outline; 58%; 10 um; every third M7 track free; one track a pair | pass (`make eco1-targets`) | pass (`make g1200-targets`): 57.73%, 9.936 um, 160 pairs on each of six tile pairs |
 | SLVT share | 25% of cells at most | 0% at both levels | 0% at both levels (tile 5,822 LVT of 15,050 cells, top 11,378 of 31,329) |
 | Peak and mixed rate | 1.0 operation a cycle; mixed reported | 1.000 and 0.836 | 1.000 and 0.836 at 833 ps |
@@ -88,20 +80,17 @@ specification; no logic was added to reach a count.
 
 ## What is open
 
-- The 1,200 MHz grade's top has no SIGNOFF PASS with `--release` yet. Its
-  release run passed 30 checks and failed `record` on `excepted_endpoints`,
-  which had been recorded from the layout before the launch registers were
-  spread; the row is recorded again, and `make signoff-g1200 RELEASE=1`
-  (or `make signoff RELEASE=1`) must be run once more from a clean checkout.
 - The 1,200 MHz grade's flat timing has +0.9 ps of setup on the export
   data outputs, where the top's sign-off reads +16.0 ps, and +4.1 ps of
   hold at SS (+8.1 ps at FF).
 - The grade's broadcast first hop is bounded only in the layout; sign-off
   times the broadcast by the period, and flat timing of `bc_in` at every
   tile stands in (record *1,200 MHz grade, closure*).
-- The grade's top went to detailed routing with 3 tracks of global-route
-  overflow (M5 and M6) in gcells that an SRAM partly covers; detailed
-  routing ended with no violation.
+- The grade's top went to detailed routing with 2 tracks of global-route
+  overflow left after repair (3 after the first route): two horizontal
+  gcell edges just inside the pin edge of `u_rf_b0_w`, where M6 is the only
+  horizontal layer over the SRAM, used by the east pair channel's
+  write-data and read wiring. Detailed routing ended with no violation.
 - The grade tile's own final stage reads -4.8 ps of hold on `res_data`
   against its -65 ps minimum, where sign-off, which takes the budgets'
   reference once, reads +8.6 ps.
