@@ -320,6 +320,16 @@ the clock check read 56.3 ps of skew over the registers and SRAMs of both
 levels. The run's grade tile GDS (821a93b5...) and grade top GDS
 (521d77c4...) are those of the second run and of the working folder.
 
+Flat timing printed, and did not judge, that 105 drivers had no
+parasitics. After the run, flat timing was given a check that every net
+with a load has parasitics, which fails on a tile SPEF with one clock leaf
+net left out (``make targets-check``), and ``make g1200-flat-timing`` and
+``make eco1-flat-timing`` were run again with it on this run's build
+folder: both pass with the same slacks. The grade's 105 drivers are the
+unused carry outputs of eight adder cells in each tile (64) and 41 input
+ports that the function does not read (``ahb_hwdata[31:1]``,
+``ahb_htrans[0]`` and the reserved ``op_data[16:8]``); the ECO's 72 have no load either.
+
 Byte for byte
 -------------
 

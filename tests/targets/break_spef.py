@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Broken copy of a SPEF with one net's wires made heavier"""
+"""Broken copy of a SPEF with one net's wires made heavier, or left out"""
 
 import argparse
 import sys
@@ -13,6 +13,7 @@ def main():
     choice.add_argument("--net")
     choice.add_argument("--heaviest", metavar="PREFIX", help="the net of largest total capacitance whose name starts with PREFIX")
     parser.add_argument("--factor", type=float, default=20.0)
+    parser.add_argument("--drop", action="store_true", help="leave the net's section out instead")
     arguments = parser.parse_args()
 
     with open(arguments.source) as source:
@@ -42,6 +43,27 @@ def main():
 
     # Find the net's index in the name map
     key = next((index for index, name in names.items() if name == arguments.net), arguments.net)
+
+    # Leave the net's section out, from its *D_NET line to its *END line
+    if arguments.drop:
+        kept = []
+        inside = False
+        dropped = 0
+        for line in lines:
+            words = line.split()
+            if line.startswith("*D_NET") and words[1] == key:
+                inside = True
+                dropped += 1
+            if not inside:
+                kept.append(line)
+            elif line.startswith("*END"):
+                inside = False
+        if dropped != 1:
+            sys.exit(f"break_spef: {dropped} sections of {arguments.net} in {arguments.source}, one expected")
+        with open(arguments.target, "w") as target:
+            target.writelines(kept)
+        print(f"break_spef: {arguments.net} left out, written to {arguments.target}")
+        return
 
     # Scale the total, every capacitance and every resistance of its section
     inside = False

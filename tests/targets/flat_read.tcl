@@ -48,10 +48,62 @@ if {[info exists ::env(FLAT_BLOCK_SPEF)] && $::env(FLAT_BLOCK_SPEF) ne ""} {
     read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
   }
 }
-with_output_to_variable annotation { report_parasitic_annotation }
+
+# Check that every net with a load has parasitics
+# A net that a SPEF leaves out would be timed with no wire at all. A driver
+# with no load, such as an unused input port or an adder's unused carry
+# output, has no delay to give, and the extraction may leave its net out. A
+# report that can't be read fails the check.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set annotation_counts {}
+set annotation_lists {unannotated {} {partially unannotated} {}}
+set annotation_section ""
+set annotation_unparsed {}
 foreach line [split [string trim $annotation] \n] {
-  puts "$check: parasitics: [string trim $line]"
+  set line [string trim $line]
+  if {$line eq ""} continue
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count annotation_section]} {
+    dict set annotation_counts $annotation_section $count
+    puts "$check: parasitics: $line"
+  } elseif {$annotation_section ne "" && [regexp {^\S+$} $line]} {
+    dict lappend annotation_lists $annotation_section $line
+  } else {
+    lappend annotation_unparsed $line
+  }
 }
+set annotation_read [expr {[dict exists $annotation_counts unannotated] && [dict exists $annotation_counts {partially unannotated}] && ![llength $annotation_unparsed]}]
+foreach section {unannotated {partially unannotated}} {
+  if {$annotation_read && [dict get $annotation_counts $section] != [llength [dict get $annotation_lists $section]]} {
+    set annotation_read 0
+  }
+}
+if {!$annotation_read} {
+  puts "$check: parasitic annotation report not read ([llength $annotation_unparsed] unparsed lines: [lrange $annotation_unparsed 0 2])"
+  puts "$check: FAIL"
+  exit 1
+}
+set unloaded 0
+set missing {}
+foreach name [dict get $annotation_lists unannotated] {
+  set object [get_pins -quiet $name]
+  if {![llength $object]} { set object [get_ports -quiet $name] }
+  set net [get_nets -quiet -of_objects $object]
+  if {![llength $object] || ![llength $net]} {
+    lappend missing $name
+    continue
+  }
+  set loads 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} { incr loads }
+  }
+  $pins finish
+  if {$loads} { lappend missing $name } else { incr unloaded }
+}
+puts "$check: parasitics: $unloaded drivers without parasitics drive no load"
+set partial [dict get $annotation_lists {partially unannotated}]
+result [expr {![llength $missing] && ![llength $partial]}] "every net with a load has parasitics" \
+  "(no parasitics: [llength $missing] drivers [lrange $missing 0 9]; partly annotated: [llength $partial] drivers [lrange $partial 0 9])"
 
 # Take the port reference from the top's own registers
 # The constraints source the sign-off helper, whose at_mean_arrival would count the tile registers in a flat read.

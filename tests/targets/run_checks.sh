@@ -143,7 +143,7 @@ break_layout "$VALU_PLACED" "$broken/tile_off_track.odb" "move u_lane6 0 24"
 expect_failure "facing pins with u_lane6 half a track up" "every tile pin on a top track" \
     pins_check "$logs/tile_off_track.log" "$broken/tile_off_track.odb"
 
-# Load the tile's heaviest clock leaf net, limit the clock slew, and leave out the parasitics
+# Load the tile's heaviest clock leaf net, limit the clock slew, leave out the parasitics, and leave out that net's alone
 # The net is found by its load, because a leaf of a gated branch can be too light to upset anything.
 python3 tests/targets/break_spef.py "$LANE_SPEF" "$broken/lane_clock_heavy.spef" --heaviest clknet_leaf_ --factor 20 || exit 1
 printf 'source %s\nset_max_transition -clock_path 20 [get_clocks core_clk]\n' "$LANE_SDC" > "$broken/lane_slew_limit.sdc"
@@ -151,6 +151,9 @@ expect_failure "flat timing of the tile with a heavy clock net" "met in func at 
     flat_lane timing func slow "$logs/flat_timing_heavy.log" FLAT_REPORTS="$broken/reports" FLAT_SPEF="$broken/lane_clock_heavy.spef"
 expect_failure "flat timing of the tile without parasitics" "no parasitics" \
     flat_lane timing func slow "$logs/flat_timing_missing.log" FLAT_REPORTS="$broken/reports" FLAT_SPEF="$broken/none.spef"
+python3 tests/targets/break_spef.py "$LANE_SPEF" "$broken/lane_net_left_out.spef" --heaviest clknet_leaf_ --drop || exit 1
+expect_failure "flat timing of the tile with a clock leaf net left out of its parasitics" "every net with a load has parasitics" \
+    flat_lane timing func slow "$logs/flat_timing_net_left_out.log" FLAT_REPORTS="$broken/reports" FLAT_SPEF="$broken/lane_net_left_out.spef"
 expect_failure "clock arrival of the tile with a heavy clock net" "skew" \
     flat_lane clock func slow "$logs/clock_heavy.log" FLAT_REPORTS="$broken/reports" FLAT_SPEF="$broken/lane_clock_heavy.spef" FLAT_INSERTION_PS="${lane_insertion:-missing}"
 expect_failure "clock arrival of the tile under a 20 ps clock slew limit" "clock-tree slew at most" \
