@@ -11,6 +11,7 @@ include tools/fourstate.mk
 include flow/valu.mk
 include flow/handoff.mk
 include tests/targets/targets.mk
+include tests/spares/spares.mk
 include flow/eco.mk
 include flow/eco_checks.mk
 
@@ -76,6 +77,11 @@ ROUTING_ADJUSTMENT = 0.25
 FILL_CELLS         = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                        $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
+# Spare cells, none in this grade
+SPARE_GATES    =
+SPARE_FILES    =
+SPARE_SETTINGS =
+
 # Sign-off configurations of both levels
 LANE_SIGNOFF_CONFIG = signoff/valu_lane.toml
 VALU_SIGNOFF_CONFIG = signoff/valu.toml
@@ -133,7 +139,7 @@ pdn: floorplan
 	$(call stage,3_pdn,$(RESULTS_DIR)/2_floorplan.odb flow/load.tcl flow/pdn.tcl,$(LIB_FILES),$(RESULTS_DIR)/3_pdn.odb,$(PNR_CMD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,4_place,$(RESULTS_DIR)/3_pdn.odb $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/place.tcl flow/scan_stitch.tcl,$(LIB_FILES) $(DONT_USE_CELLS) $(LOCKUP_CELL) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$(RESULTS_DIR)/4_place.odb,$(PNR_CMD) flow/place.tcl)
+	$(call stage,4_place,$(RESULTS_DIR)/3_pdn.odb $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/place.tcl flow/scan_stitch.tcl $(SPARE_FILES),$(LIB_FILES) $(DONT_USE_CELLS) $(LOCKUP_CELL) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SPARE_SETTINGS),$(RESULTS_DIR)/4_place.odb,$(PNR_CMD) flow/place.tcl)
 
 cts: place
 	$(call stage,5_cts,$(RESULTS_DIR)/4_place.odb $(SDC_FILES) $(FLOW_SDC_FILE) flow/load.tcl flow/cts.tcl flow/check_placed.tcl flow/clock_report.tcl,$(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(MIN_CLOCK_ROUTING_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SKEW) $(HOLD_MARGIN),$(RESULTS_DIR)/5_cts.odb,$(PNR_CMD) flow/cts.tcl)

@@ -48,10 +48,12 @@ ci-checks:
 	$(MAKE) --no-print-directory eco1-cones-check
 
 # The 1,200 MHz grade: both configurations through lock and design, and the
-# grade's tile through placement, its floorplan check, equivalence and early
-# sign-off. The grade's top reads the same patched RTL and bench as the ECO,
-# whose bench ci-eco1 runs, so it is not run twice.
+# grade's tile through placement with its spare cells, its floorplan check,
+# equivalence, early sign-off and the spare check on the placed tile. The
+# grade's top reads the same patched RTL and bench as the ECO, whose bench
+# ci-eco1 runs, so it is not run twice.
 ci-g1200:
 	signoff run signoff/valu_lane_1200.toml -j $(CI_JOBS) --only lock,design --out build/signoff/ci_design_valu_lane_1200
 	signoff run signoff/valu_1200.toml -j $(CI_JOBS) --only lock,design --out build/signoff/ci_design_valu_1200
 	$(MAKE) --no-print-directory g1200-ci-lane
+	$(MAKE) --no-print-directory g1200-spares-lane SPARES_LANE_DEF=build/valu_lane_1200/4_place.def

@@ -34,7 +34,7 @@ SIGNOFF_STEPS = lane-views +signoff-lane valu-final valu-image-route \
   $(SIGNOFF_GRADE_STEPS)
 SIGNOFF_GRADE_STEPS = g1200-lane-views +g1200-signoff-lane g1200-valu-final g1200-valu-image-route \
   +g1200-signoff-valu@g1200-signoff-lane \
-  g1200-handoff g1200-handoff-check g1200-targets \
+  g1200-handoff g1200-handoff-check g1200-targets g1200-spares-check \
   g1200-scan-sim g1200-scan-sim-valu g1200-xprop-sim g1200-bench-four-state \
   g1200-flat-timing@g1200-signoff-lane,g1200-signoff-valu
 

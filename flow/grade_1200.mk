@@ -27,6 +27,23 @@ VALU_SIGNOFF_CONFIG = signoff/valu_1200.toml
 PLACE_DENSITY      = 0.62
 ROUTING_ADJUSTMENT = 0.15
 
+# Tile spare cells
+# The specification's section Spare cells derives the mix, the grid and the reach.
+SPARE_GATES = $(addsuffix _ASAP7_75t_R,INVx2 INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 AO22x1 XOR2x1 XNOR2x1)
+SPARE_FLOP  = SDFHx1_ASAP7_75t_R
+SPARE_FLOPS = 1
+SPARE_TIE   = TIELOx1_ASAP7_75t_R
+SPARE_GRID_REACH = 12
+SPARE_REACH      = 18
+SPARE_CLUSTER_WIDTH = 4
+SPARE_PLACE_MARGIN  = 2
+SPARE_PIN_EDGE_KEEP_OUT = 5
+SPARE_CHANNEL_KEEP_OUT  = 10
+SPARE_RECORD   = $(REPORTS_DIR)/4_place_spares.rpt
+SPARE_FILES    = flow/spares.tcl
+SPARE_SETTINGS = $(SPARE_GATES) $(SPARE_FLOP) $(SPARE_FLOPS) $(SPARE_TIE) $(SPARE_GRID_REACH) $(SPARE_REACH) $(SPARE_CLUSTER_WIDTH) $(SPARE_PLACE_MARGIN) $(SPARE_PIN_EDGE_KEEP_OUT) $(SPARE_CHANNEL_KEEP_OUT)
+export SPARE_GATES SPARE_FLOP SPARE_FLOPS SPARE_TIE SPARE_GRID_REACH SPARE_REACH SPARE_CLUSTER_WIDTH SPARE_PLACE_MARGIN SPARE_PIN_EDGE_KEEP_OUT SPARE_CHANNEL_KEEP_OUT SPARE_RECORD
+
 # Top
 # The top reads the RTL with the ECO's patch, as make eco1-sources writes it,
 # and the grade's tile views. Its pins stand where release 1.1's routed top
@@ -55,12 +72,34 @@ VALU_PLACE_STEPS = flow/valu/place_1200.tcl
 VALU_ENV += VALU_PLACE_STEPS=$(VALU_PLACE_STEPS)
 VALU_LAYOUT_FILES += $(VALU_PLACE_STEPS)
 
+# Top spare cells
+VALU_SPARE_GATES = $(addsuffix _ASAP7_75t_R,INVx2 INVx2 NAND2x1 NOR2x1 OAI22x1 AO22x1)
+VALU_SPARE_GRID_REACH = 16
+VALU_SPARE_REACH      = 20
+VALU_SPARE_CLUSTER_WIDTH = 3
+VALU_ENV += SPARE_GATES='$(VALU_SPARE_GATES)' SPARE_FLOP=$(SPARE_FLOP) SPARE_FLOPS=$(SPARE_FLOPS) SPARE_TIE=$(SPARE_TIE) \
+  SPARE_GRID_REACH=$(VALU_SPARE_GRID_REACH) SPARE_REACH=$(VALU_SPARE_REACH) SPARE_CLUSTER_WIDTH=$(VALU_SPARE_CLUSTER_WIDTH) SPARE_PLACE_MARGIN=$(SPARE_PLACE_MARGIN) \
+  SPARE_PIN_EDGE_KEEP_OUT=$(SPARE_PIN_EDGE_KEEP_OUT) SPARE_CHANNEL_KEEP_OUT=$(SPARE_CHANNEL_KEEP_OUT) SPARE_RECORD=$(VALU_REPORTS)/4_place_spares.rpt
+VALU_LAYOUT_FILES += flow/spares.tcl
+VALU_SPARE_SETTINGS = $(VALU_SPARE_GATES) $(SPARE_FLOP) $(SPARE_FLOPS) $(SPARE_TIE) $(VALU_SPARE_GRID_REACH) $(VALU_SPARE_REACH) $(VALU_SPARE_CLUSTER_WIDTH) $(SPARE_PLACE_MARGIN) $(SPARE_PIN_EDGE_KEEP_OUT) $(SPARE_CHANNEL_KEEP_OUT)
+
+# Spare checks
+SPARE_REACH_LANE    = $(SPARE_REACH)
+SPARE_REACH_VALU    = $(VALU_SPARE_REACH)
+SPARE_CHANNEL_REACH = 40
+
+# Routing margins over the SRAMs
+VALU_ROUTING_STEPS = flow/valu/routing_layers_1200.tcl
+VALU_ENV += VALU_ROUTING_STEPS=$(VALU_ROUTING_STEPS)
+VALU_LAYOUT_FILES += $(VALU_ROUTING_STEPS)
+
 # Overflow left to detailed routing
-# After repair at global route, one or two tracks stay over in a few gcells
-# that an SRAM partly covers, at the pin edges of the pair channels and of
-# the east pair, and which gcells they are changes with any change upstream.
-# Lower margins on M3 and M6 only moved them. The detailed route stage fails
-# on any violation, so it decides whether those tracks were there.
+# With M6 free of its margin over the SRAMs and 10% on M5 and M7, one track
+# stays over after repair, on a horizontal gcell edge just south of the east
+# pair's west SRAM at the mouth of its channel. Which edges overflow changes
+# with any change upstream, from one track to eleven in the trials. The
+# detailed route stage fails on any violation, so it decides whether that
+# track was there.
 VALU_OVERFLOW_TRACKS = 8
 
 # Setup repair on the extracted wires
@@ -106,8 +145,14 @@ bench-four-state bench-four-state-check: eco1-sources
 # Hand-off set
 HANDOFF_DIR        = $(VALU_RESULTS)/handoff
 HANDOFF_WORK       = $(VALU_RESULTS)/handoff_work
-HANDOFF_RELEASE    = 1.2, 1,200 MHz grade
+HANDOFF_RELEASE    = 1.3, 1,200 MHz grade with spare cells
 HANDOFF_SDC_FOLDER = constraints/grade_1200
+
+# The list of the spares of each level, as the spare checks write it
+# A metal-only fix is made on the block's own layout, so the list stays with the block.
+HANDOFF_EXTRA = $(SPARES_LANE_LIST)=valu_lane_spares.lst $(SPARES_VALU_LIST)=valu_spares.lst
+HANDOFF_SET  += valu_lane_spares.lst valu_spares.lst
+handoff: spares-lane spares-valu
 
 # The grade's abstract must be a drop-in for release 1.1's
 HANDOFF_DROPIN_LEF = $(ECO1_RESULTS)/handoff/valu.lef

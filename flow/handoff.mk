@@ -28,6 +28,9 @@ HANDOFF_SET = valu.gds valu.lef valu.v \
   $(foreach corner,$(HANDOFF_CORNERS),valu_$(corner).spef $(foreach mode,$(HANDOFF_MODES),valu_$(mode)_$(corner).lib valu_$(mode)_$(corner).sdc)) \
   valu_lane.gds valu_lane.lef valu_lane.v valu_lane.spef valu_lane_SS.lib valu_lane_FF.lib
 
+# Files that a grade adds to the set, each as SOURCE=NAME
+HANDOFF_EXTRA ?=
+
 # Run a hand-off stage only when its inputs or settings have changed
 # $(1) stage, $(2) input files, $(3) settings, $(4) output, $(5) command
 define handoff_stage
@@ -92,6 +95,11 @@ handoff:
 	$(call handoff_copy,$(LANE_LIB_FF),valu_lane_FF.lib)
 	$(call handoff_copy,$(VALU_VIEWS)/valu_lane.v,valu_lane.v)
 	$(call handoff_copy,$(VALU_VIEWS)/valu_lane.spef,valu_lane.spef)
+	@for extra in $(HANDOFF_EXTRA); do \
+	  source=$${extra%%=*}; name=$${extra#*=}; \
+	  test -s $$source || { echo "handoff: no $$source"; exit 1; }; \
+	  cmp -s $$source $(HANDOFF_DIR)/$$name || { cp $$source $(HANDOFF_DIR)/$$name && echo "handoff: copied $$source to $$name"; } || exit 1; \
+	done
 	@cd $(HANDOFF_DIR) && for file in $(HANDOFF_SET); do test -s $$file || { echo "handoff: no $$file in the set"; exit 1; }; done
 	@cd $(HANDOFF_DIR) && for file in *; do \
 	  case " $(HANDOFF_SET) manifest.txt " in *" $$file "*) ;; *) echo "handoff: note that $(HANDOFF_DIR)/$$file is not in the set";; esac; \

@@ -18,6 +18,12 @@ if {[file size $gaps] > 0} {
 puts "Placement: global placement"
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Place the spare cells, where the grade has them
+if {[info exists ::env(SPARE_GATES)] && $::env(SPARE_GATES) ne ""} {
+  puts "Placement: spare cells"
+  source flow/spares.tcl
+}
+
 # Stitch the scan chains by location
 puts "Placement: scan stitch"
 source flow/scan_stitch.tcl

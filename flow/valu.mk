@@ -127,7 +127,7 @@ valu-pdn: valu-floorplan
 	$(call valu_stage,3_pdn,$(VALU_RESULTS)/2_floorplan.odb flow/valu/load.tcl flow/valu/pdn.tcl flow/valu/check_m7.tcl,,$(VALU_RESULTS)/3_pdn.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/pdn.tcl)
 
 valu-place: valu-pdn
-	$(call valu_stage,4_place,$(VALU_RESULTS)/3_pdn.odb $(VALU_LAYOUT_FILES) flow/valu/place.tcl flow/valu/scan_stitch.tcl flow/valu/report.tcl,$(LIB_FILES) $(VALU_DONT_USE) $(VALU_PLACE_DENSITY) $(VALU_CHANNEL_DENSITY) $(VALU_EAST_DENSITY),$(VALU_RESULTS)/4_place.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/place.tcl)
+	$(call valu_stage,4_place,$(VALU_RESULTS)/3_pdn.odb $(VALU_LAYOUT_FILES) flow/valu/place.tcl flow/valu/scan_stitch.tcl flow/valu/report.tcl,$(LIB_FILES) $(VALU_DONT_USE) $(VALU_PLACE_DENSITY) $(VALU_CHANNEL_DENSITY) $(VALU_EAST_DENSITY) $(VALU_SPARE_SETTINGS),$(VALU_RESULTS)/4_place.odb,$(VALU_ENV) $(PNR_CMD) flow/valu/place.tcl)
 
 # Global route of the placed top, for its congestion over the spine
 valu-route-estimate: valu-place

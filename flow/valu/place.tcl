@@ -74,6 +74,16 @@ puts [format "Placement: east pair blockages from x = %.1f um, y = %.1f to %.1f 
 puts "Placement: global placement"
 global_placement -timing_driven -routability_driven -density $::env(VALU_PLACE_DENSITY)
 
+# Place the spare cells, where the grade has them
+# The grade's own placement steps go first, so that the spares serve the cells where those steps put them. They run again after the stitch, which moves cells.
+if {[info exists ::env(SPARE_GATES)] && $::env(SPARE_GATES) ne ""} {
+  if {[info exists ::env(VALU_PLACE_STEPS)] && $::env(VALU_PLACE_STEPS) ne ""} {
+    source $::env(VALU_PLACE_STEPS)
+  }
+  puts "Placement: spare cells"
+  source flow/spares.tcl
+}
+
 # Stitch the scan chains by location
 puts "Placement: scan stitch"
 source flow/valu/scan_stitch.tcl

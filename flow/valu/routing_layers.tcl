@@ -11,3 +11,8 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.15
+
+# Take a grade's own routing margins, where it sets them
+if {[info exists ::env(VALU_ROUTING_STEPS)] && $::env(VALU_ROUTING_STEPS) ne ""} {
+  source $::env(VALU_ROUTING_STEPS)
+}
