@@ -87,9 +87,13 @@ set missing {}
 foreach name [dict get $annotation_lists unannotated] {
   set object [get_pins -quiet $name]
   if {![llength $object]} { set object [get_ports -quiet $name] }
-  set net [get_nets -quiet -of_objects $object]
-  if {![llength $object] || ![llength $net]} {
+  if {![llength $object]} {
     lappend missing $name
+    continue
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {![llength $net]} {
+    incr unloaded
     continue
   }
   set loads 0
@@ -100,13 +104,13 @@ foreach name [dict get $annotation_lists unannotated] {
   $pins finish
   if {$loads} { lappend missing $name } else { incr unloaded }
 }
-puts "$check: parasitics: $unloaded drivers without parasitics drive no load"
+puts "$check: parasitics: $unloaded drivers without parasitics drive no load or have no net"
 set partial [dict get $annotation_lists {partially unannotated}]
 result [expr {![llength $missing] && ![llength $partial]}] "every net with a load has parasitics" \
   "(no parasitics: [llength $missing] drivers [lrange $missing 0 9]; partly annotated: [llength $partial] drivers [lrange $partial 0 9])"
 
 # Take the port reference from the top's own registers
-# The constraints source the sign-off helper, whose at_mean_arrival would count the tile registers in a flat read.
+# The constraints source the sign-off helper, whose at_mean_arrival would count the tile registers in a flat read, and whose reference pin would move every budget to that pin's early or late arrival.
 # After every file sourced while they are read, at_mean_arrival is pointed at port_reference again.
 source [file join [file dirname [info script]] port_reference.tcl]
 proc take_port_reference {args} {
@@ -127,11 +131,19 @@ proc ::set_max_transition {args} {
   }
   uplevel 1 [list ::plain_set_max_transition {*}$args]
 }
+rename ::set_input_delay ::plain_set_input_delay
+rename ::set_output_delay ::plain_set_output_delay
+proc ::set_input_delay {args} { uplevel 1 [list mean_port_delay ::plain_set_input_delay input {*}$args] }
+proc ::set_output_delay {args} { uplevel 1 [list mean_port_delay ::plain_set_output_delay output {*}$args] }
 trace add execution ::source leave take_port_reference
 read_sdc $::env(FLAT_SDC)
 trace remove execution ::source leave take_port_reference
 rename ::set_max_transition {}
 rename ::plain_set_max_transition ::set_max_transition
+rename ::set_input_delay {}
+rename ::set_output_delay {}
+rename ::plain_set_input_delay ::set_input_delay
+rename ::plain_set_output_delay ::set_output_delay
 
 # Check that every clock got its reference from a register of the top
 if {$reference_scope eq "all"} {

@@ -18,6 +18,7 @@ proc in_block {cell_name} {
 }
 
 # Give the reference words of at_mean_arrival from the top's own rising-edge registers
+# The words carry the registers' mean arrival, which the port delay commands below add or take away. The register nearest the mean is noted for the reports.
 # The registers inside the block instances are left out with the SRAMs and clock gates, as the top-level sign-off
 # sees blocks and SRAMs as macros. FLAT_REFERENCE=all counts the block registers too, for the broken-input run only.
 proc port_reference {clock_name} {
@@ -46,5 +47,36 @@ proc port_reference {clock_name} {
   lassign [lindex [lsort -real -index 0 [lsort -index 2 $ranked]] 0] offset time pin_name pin
   dict set ::port_references $clock_name [dict create mean $mean count [llength $values] \
     min [tcl::mathfunc::min {*}$values] max [tcl::mathfunc::max {*}$values] pin $pin_name arrival $time]
-  list -clock $clock_name -reference_pin $pin
+  list -clock $clock_name -mean_arrival $mean
+}
+
+# Count a port delay from the mean arrival
+# A delay given against a reference pin is counted from that pin's early or late arrival, whichever is worse for the check, and the timer credits the common clock path on top. The budgets count from the mean, so the mean is added to an input delay and taken from an output delay, and the delay is given against the clock's edge.
+proc mean_port_delay {command direction args} {
+  set words {}
+  set mean ""
+  set delay_found 0
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    if {$word eq "-mean_arrival"} {
+      set mean [lindex $args [incr index]]
+      continue
+    }
+    if {$word in {-clock -reference_pin}} {
+      lappend words $word [lindex $args [incr index]]
+      continue
+    }
+    if {!$delay_found && [string is double -strict $word]} {
+      set delay_found 1
+      set delay_index [llength $words]
+    }
+    lappend words $word
+  }
+  if {$mean ne ""} {
+    if {!$delay_found} { error "$command: no delay value in $args" }
+    set delay [lindex $words $delay_index]
+    set shifted [expr {$direction eq "input" ? $delay + $mean : $delay - $mean}]
+    lset words $delay_index $shifted
+  }
+  uplevel 1 [list $command {*}$words]
 }
