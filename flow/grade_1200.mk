@@ -83,6 +83,11 @@ VALU_ENV += SPARE_GATES='$(VALU_SPARE_GATES)' SPARE_FLOP=$(SPARE_FLOP) SPARE_FLO
 VALU_LAYOUT_FILES += flow/spares.tcl
 VALU_SPARE_SETTINGS = $(VALU_SPARE_GATES) $(SPARE_FLOP) $(SPARE_FLOPS) $(SPARE_TIE) $(VALU_SPARE_GRID_REACH) $(VALU_SPARE_REACH) $(VALU_SPARE_CLUSTER_WIDTH) $(SPARE_PLACE_MARGIN) $(SPARE_PIN_EDGE_KEEP_OUT) $(SPARE_CHANNEL_KEEP_OUT)
 
+# Picture of the top's spare cells
+.PHONY: valu-image-spares
+valu-image-spares: valu-final
+	$(call valu_stage,8_images_spares,$(VALU_RESULTS)/8_final.def flow/valu/spares_image.tcl,,$(VALU_REPORTS)/8_final_spares.png,$(VALU_ENV) TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads $(VALU_THREADS) -no_splash -gui flow/valu/spares_image.tcl)
+
 # Spare checks
 SPARE_REACH_LANE    = $(SPARE_REACH)
 SPARE_REACH_VALU    = $(VALU_SPARE_REACH)
