@@ -16,19 +16,19 @@ valu,timed_endpoints,33812
 valu,wire_length_um,1.02775e+06
 valu_1200,bench_mixed_ops_per_cycle,0.836
 valu_1200,bench_ops_per_cycle,1
-valu_1200,cell_area_um2,4073.2
+valu_1200,cell_area_um2,4375.44
 valu_1200,core_area_um2,83772.5
 valu_1200,die_area_um2,84967.1
-valu_1200,excepted_endpoints,13636
+valu_1200,excepted_endpoints,13957
 valu_1200,exceptions,18
-valu_1200,hold_slack_ns,0.005817
+valu_1200,hold_slack_ns,0.010313
 valu_1200,max_delays_ns,9.583
 valu_1200,period_ns,0.833
-valu_1200,power_mw,124.097
-valu_1200,setup_slack_ns,0.015982
-valu_1200,synth_cells,13214
-valu_1200,timed_endpoints,33998
-valu_1200,wire_length_um,1.04997e+06
+valu_1200,power_mw,126.832
+valu_1200,setup_slack_ns,0.002686
+valu_1200,synth_cells,13279
+valu_1200,timed_endpoints,34319
+valu_1200,wire_length_um,1.05532e+06
 valu_eco1,bench_mixed_ops_per_cycle,0.836
 valu_eco1,bench_ops_per_cycle,1
 valu_eco1,cell_area_um2,3918.46
@@ -56,15 +56,15 @@ valu_lane,setup_slack_ns,0.022131
 valu_lane,synth_cells,13332
 valu_lane,timed_endpoints,10497
 valu_lane,wire_length_um,78945.4
-valu_lane_1200,cell_area_um2,2335.53
+valu_lane_1200,cell_area_um2,2371.04
 valu_lane_1200,core_area_um2,3389.41
 valu_lane_1200,die_area_um2,3448.81
 valu_lane_1200,excepted_endpoints,0
 valu_lane_1200,exceptions,1
-valu_lane_1200,hold_slack_ns,0.008621
+valu_lane_1200,hold_slack_ns,0.010169
 valu_lane_1200,period_ns,0.833
-valu_lane_1200,power_mw,9.58457
-valu_lane_1200,setup_slack_ns,0.014567
+valu_lane_1200,power_mw,9.72553
+valu_lane_1200,setup_slack_ns,0.01223
 valu_lane_1200,synth_cells,13232
-valu_lane_1200,timed_endpoints,10497
-valu_lane_1200,wire_length_um,78271.3
+valu_lane_1200,timed_endpoints,10542
+valu_lane_1200,wire_length_um,77868
