@@ -9,7 +9,11 @@ making the functional ECO of release 1.1. Rows R7 are faults in the budgets
 of the 1,200 MHz grade: R7-1 to R7-3 found in a review of the grade's plan,
 R7-4 to R7-11 in a review of the specification's section on the grade by a
 reviewer who had no part in it, and R7-12 to R7-16 while closing the
-grade's layouts. Each row gives the failing
+grade's layouts. Rows R8 are faults in the spare cells of release 1.3:
+R8-1 to R8-5 found in a review of the job's plan, R8-6 to R8-13 in a review
+of the specification's section *Spare cells* and its scripts by a reviewer
+who had no part in them, and R8-14 to R8-18 while laying out the grade with
+its spares. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked *not yet* has no run behind it so far.
 
@@ -447,3 +451,126 @@ that covers it. A cover marked *not yet* has no run behind it so far.
      - The registers spread over a grid of 12 columns and 13 rows west of
        the midpoint.
      - top sign-off ``ir`` (1.37% on VDD and VSS)
+   * - R8-1
+     - A spare flop kept apart from the clock tree, the chains and
+       ``scan_en`` is a register that the timing, floorplan and scan checks
+       find unclocked or off a chain.
+     - serious
+     - Each spare flop is joined to its domain's clock port before the tree
+       is built and to ``scan_en``, and the stitcher takes it into a chain;
+       only its data input is tied.
+     - tile and top sign-off of release 1.3 (``clocks``, ``structure``);
+       floorplan check; ``make g1200-spares-check``
+   * - R8-2
+     - Later placement, repair and legalization move, resize or remove
+       spares that nothing holds.
+     - serious
+     - Spares are fixed where they are placed, and the gates and tie cells
+       are kept from resizing and removal. Flops stay free for the tree.
+     - ``make g1200-spares-lane`` and ``g1200-spares-valu`` (no spare
+       missing, moved or resized)
+   * - R8-3
+     - A reach derived from the wire's own delay came out an order of
+       magnitude too long.
+     - major
+     - The reach counts both wires' load delay and slew at SS.
+     - ``flow/spare_reach.py`` on both routed netlists
+   * - R8-4
+     - Clusters in a pair channel or on an SRAM pin edge take the room that
+       the channel's wiring needs.
+     - major
+     - Clusters keep out of the channels and their mouths and off the pin
+       edges, and mouth clusters serve the channel cells.
+     - spare check (channel reach); top global route
+   * - R8-5
+     - A two-input mux spare was planned, and the kit has no such cell.
+     - minor
+     - ``AO22x1`` with an inverter serves as the mux.
+     - placement of both levels, which stops on a missing cell
+   * - R8-6
+     - Mouth clusters 35 to 39 um from the channel cells cost up to 187 ps
+       on a fix, where the write-data paths keep 77 ps.
+     - major
+     - The specification states that a fix in the middle of a channel
+       can't be made in metal within the period; the README lists it.
+     - not yet (no trial fix)
+   * - R8-7
+     - The reach left out the full adders and other cells that the
+       netlists use, among them ``FAx1`` whose sum output is far weaker.
+     - major
+     - The reach takes every cell kind of each routed netlist, and states
+       the full adders' reach apart (6.6 um from SN, 16.9 um from CON).
+     - ``flow/spare_reach.py`` on both routed netlists
+   * - R8-8
+     - The reach was measured to the cluster centre, while a cluster's
+       spares stand up to 2.1 um from it.
+     - minor
+     - The reach to the centre is the derived reach less 2.1 um, 18 um at
+       the tile and 20 um at the top.
+     - spare check (worst 14.6 um and 19.3 um)
+   * - R8-9
+     - Placement skipped the points it found no room for and went on.
+     - minor
+     - Placement stops if any point of the rows is out of reach.
+     - placement of both levels
+   * - R8-10
+     - The spares were placed before the grade's placement steps move the
+       broadcast launch registers.
+     - minor
+     - Those steps run first at the top.
+     - spare check on the routed top
+   * - R8-11
+     - The cost named leakage alone, while the spare flops' clock pins
+       toggle every cycle.
+     - minor
+     - The power figures come from the sign-off of the layouts with spares.
+     - tile and top sign-off ``power``
+   * - R8-12
+     - The spare check did not see a spare flop clocked through an inverter,
+       and took a TIEHI as a tie cell.
+     - minor
+     - The check compares the inversions on each spare flop's clock path
+       with an ordinary flop's, and takes only TIELO ties.
+     - ``make g1200-spares-check`` (broken copies ``clock_inverted`` and
+       ``tie_high``)
+   * - R8-13
+     - The section's placement rule and the hand-off section did not match
+       the scripts (the shift of a grid point, the added clusters recorded
+       as grid clusters, the set still named release 1.2).
+     - minor
+     - The text and the record say what the scripts do; added clusters are
+       recorded as fill clusters.
+     - spare check (cluster counts by kind); hand-off manifest
+   * - R8-14
+     - A tie net named like its tie cell stopped sign-off's netlist reader.
+     - major
+     - Tie nets are named ``spare_CLUSTER_low``.
+     - tile sign-off of release 1.3
+   * - R8-15
+     - Port buffers and repair buffers, added after the spares, stood up to
+       31 um from any cluster at the top.
+     - major
+     - The spares serve every bin next to a cell or port and aim 2 um
+       inside the reach; port buffers carry no logic and are left out.
+     - spare check on the routed top (worst 19.3 um)
+   * - R8-16
+     - Flat timing counted a spare output with no net as a driver without
+       parasitics, and failed.
+     - minor
+     - A driver pin with no net counts as unloaded.
+     - ``make g1200-handoff-check``; flat timing of the grade
+   * - R8-17
+     - Global routing overflowed at the first gcells inside the SRAMs' pin
+       edges, where M6 is the only horizontal layer and kept a 10% margin.
+     - major
+     - M6 keeps no margin over the SRAMs and 1.2 um around them, and M5
+       and M7 keep 10% like M3, M4 and M6.
+     - top global route (one track left after repair, see the README)
+   * - R8-18
+     - Flat timing counted the port budgets from a reference register taken
+       early on the capture side, with common-path credit, 16 ps below the
+       specification's mean; sign-off takes it late, 40 ps above.
+     - major
+     - Flat timing counts every port budget from the mean arrival. The
+       sign-off side stays open as a ``tool:`` item.
+     - flat timing of both grades

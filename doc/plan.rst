@@ -927,8 +927,8 @@ SLVT cells must be at most 25% of the cells at each level. The block's share
 is the mean of the two levels' shares, weighted by their cell counts (eight
 tiles and the top), so it stays under 25% whenever both levels do. The target
 checks (``make targets``) count the SLVT cells of each level's latest layout.
-The grade's tile has 5,822 LVT cells of 15,050, and its top 11,378 LVT cells
-of 31,329, with no SLVT at either level.
+In release 1.3 the grade's tile has 5,705 LVT cells of 15,305, and its top
+12,773 LVT cells of 32,475, with no SLVT at either level.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -961,7 +961,8 @@ section is an estimate.
      - 125.4 mW, against at most 129 mW
 
 With the SRAM estimates kept at 3 mW and 2 mW, the block comes to 122.1 mW.
-The grade's sign-off measured 124.74 mW on its closed layouts.
+The grade's sign-off measured 124.74 mW on its closed layouts, and
+126.83 mW on the layouts of release 1.3 with their spare cells.
 
 Static drop grows with the current, and so with the power at the same
 supply. The tile's drop is scaled by its own power (9.58 mW against
@@ -991,14 +992,210 @@ Hand-off set
 
 You build the grade's hand-off set with ``make g1200-handoff``, which writes
 it to ``build/valu_1200/handoff`` from the grade's routed top, its tile views
-and its own constraints. It holds the same files as release 1.1's set, and
-its manifest names it release 1.2, the 1,200 MHz grade. ``make
+and its own constraints. It holds the files of release 1.1's set and the
+lists of the spare cells of both levels (``valu_spares.lst`` and
+``valu_lane_spares.lst``), and its manifest names it release 1.3, the
+1,200 MHz grade with spare cells. ``make
 g1200-handoff-check`` runs the checks of the base grade's set on it, and one
 more that compares the grade's abstract with release 1.1's, as ``make
 eco1-handoff`` writes it. The outline must be the same, and so must every
 pin, the supply pins included, in name, direction, use, layer and
 rectangles, so that the GPU top can take either grade without moving a wire.
 ``make g1200-handoff-check-dropin`` runs that comparison alone.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 both levels of the grade carry spare cells, so that a logic
+fix found after release can be made in metal alone. The spares are grouped
+in small clusters, each with one tie cell that holds every spare input, and
+the clusters are spread over each level's rows so that every cell of the
+level has a cluster within reach. The 1,066.67 MHz grade has no spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Tile
+     - Top
+     - Reason
+   * - inverters
+     - 2 ``INVx2``
+     - 2 ``INVx2``
+     - the commonest fix, a polarity change or half of a buffer
+   * - buffer
+     - 1 ``BUFx2``
+     - none
+     - a new branch of a net; at the top two inverters serve
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - ``NAND2x1``, ``NOR2x1``
+     - a new enable or qualifier on a control path
+   * - AND, OR
+     - ``AND2x2``, ``OR2x2``
+     - none
+     - the tile's cones use them often (438 and 215 cells)
+   * - AOI, OAI
+     - ``AOI21x1``, ``OAI21x1``
+     - ``OAI22x1``
+     - the tile's AO21 and OA21 cones, the top's OAI22 cells
+   * - multiplexer
+     - ``AO22x1``
+     - ``AO22x1``
+     - the kit has no two-input mux cell, and synthesis maps the levels'
+       muxes to AO22, AO32 and OAI22, with an inverter for the select
+   * - XOR, XNOR
+     - ``XOR2x1``, ``XNOR2x1``
+     - none
+     - the tile's arithmetic (1,096 XOR2 and 543 XNOR2 cells)
+   * - flop
+     - 1 ``SDFHx1``
+     - 1 ``SDFHx1``
+     - the scan flop that both levels use most for control and counters
+   * - tie
+     - 1 ``TIELOx1``
+     - 1 ``TIELOx1``
+     - holds every gate input and the flop's data input
+
+Every spare is RVT, and no size is on the don't-use list. A spare that a fix
+finds too slow could be swapped for its LVT twin of the same footprint, but
+that takes new base layers, so a metal-only fix plans with RVT.
+
+The tile has 15 clusters, 210 cells, and its 195 spares are 1.5% of its
+13,232 synthesized cells. The count follows that share, since the tile is
+dense logic whose fixes are as likely anywhere in it, and its grid then
+leaves every cell well inside the reach. The top has 114 clusters, 912
+cells, and its 798 spares are 2.5% of its other 31,563 logic cells after
+layout. At the top the reach sets the count, because its cells spread over
+34,483 um2 of rows around the SRAMs and the tiles.
+
+Spare flops
+^^^^^^^^^^^
+
+A spare flop is a scan flop whose data input is tied low. Its clock pin is
+joined to the clock port before the tree is built, ``core_clk`` at the tile,
+and at the top the clock of the register nearest the cluster, which gives
+three clusters in the west strip ``fab_clk``. The tree then balances the
+spare flops with every other register. The scan enable is joined to
+``scan_en`` when the flop is created, and the chain stitcher, which runs
+after the spares are placed, takes the spare flops into the chains by place
+like any other scan flop. They shift and are tested with the rest, and the
+floorplan check's scan rules hold unchanged. A fix rewires only the data
+input and the output.
+
+Placement
+^^^^^^^^^
+
+The spares are placed right after global placement and before the chains
+are stitched. At the top the grade's own placement steps, which move the
+broadcast launch registers, run first, so that the spares serve the
+registers where they will stand. Cluster centres lie on a grid whose rows
+are offset by half a column, with columns twice the grid's reach apart and
+rows one reach apart. That covers the core without a gap where every point
+is kept. The tile's grid reach is 12 um and the top's 16 um.
+
+Legalization moves cells and repair adds buffers after this step, so the
+spares aim at 2 um inside the reach, and they serve every 4 um bin of the
+rows that holds a cell or a port and every bin next to one. A grid point
+with no cell within that distance gets no cluster, and one without room may
+move by half of what the distance leaves over the grid's reach. A bin still
+out of reach then gets a cluster of its own at the nearest room, recorded
+as a fill cluster. At the top many grid points fall on an SRAM or a tile, so
+49 clusters stand on the grid, 57 were added so and 8 stand at the channel
+mouths. Placement stops if any bin is then out of reach.
+
+Clusters keep out of the band 5 um deep along each SRAM's pin edge, and out
+of the pair channels, which are kept clear from 4 um inside each SRAM of
+the pair to 10 um past each end. One cluster stands on each channel's centre
+line just past that band at both ends, and serves the cells inside the
+channel and its mouths.
+
+The spares are placed at legal sites in the rows, at the row's orientation,
+and fixed there, so that no later placement or legalization moves them. The
+gates and tie cells are also kept from resizing and removal. The flops are
+left free, since the clock tree builder refuses a kept flop, and the spare
+check finds no flop moved or resized in the grade's layouts. The tile's
+starting utilization stays the synthesized netlist's, 57.73%, and is 58.47%
+with the spares. At the top the spares take 111.4 um2 of the rows.
+
+Reach
+^^^^^
+
+A fix puts a spare between a driver and its load, which adds two wires, each
+as long as the distance d from the logic to the cluster. Each wire loads the
+cell that drives it and slows the edge that the next cell sees. The figures
+take, at SS, the kit's RVT libraries, the platform's signal wire of 32.3 ohm
+and 0.173 fF per um, an input slew of 20 ps and an original load of two
+``INVx1`` pins and 4 um of wire. Drivers and loads are the weakest allowed
+size of every cell kind that the level's routed netlist uses. The wire's own
+delay is left out, since it is 6.3 ps at 40 um against 107.5 ps of load
+delay on the first wire. ``flow/spare_reach.py`` computes the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - Both wires, tile
+     - Both wires, top
+   * - 10 um
+     - 81.7 ps
+     - 79.8 ps
+   * - 20 um
+     - 121.7 ps
+     - 116.4 ps
+   * - 40 um
+     - 198.4 ps
+     - 186.9 ps
+
+The worst case is an ``AOI211x1`` driving the spare, and an ``FAx1`` input
+(tile) or a ``CKINVDCx5p33`` input (top) as the load. The plan gives the two
+wires 15% of the period, 125 ps at SS, which allows 20.8 um at the tile and
+22.3 um at the top. A cluster's spares stand up to
+2.1 um from its centre, so the reach from a cell to the nearest cluster
+centre is 18 um at the tile and 20 um at the top. A fix through a spare at
+that distance serves any path that keeps 125 ps of setup at SS besides the
+spare's own delay.
+
+The tile's full adders are weaker drivers than any other cell. For 125 ps a
+net driven from ``FAx1`` SN needs its spare within 6.6 um, and one driven
+from CON within 16.9 um. The tile's clusters stand within 14.6 um of every
+cell, so a fix on a carry output is in reach, while a fix on a sum output
+must either find a cluster within 6.6 um or pay the extra delay out of the
+path's own margin. Port buffers are left out of the reach, because a fix at
+a port is made on the logic behind its buffer.
+
+The cells in a pair channel and its mouths have a reach of 40 um to a mouth
+cluster, which costs up to 187 ps on the two wires. Their paths, from the
+tiles' ``res_data`` through the write-data multiplexers to the SRAMs, kept
+77 ps of setup at SS in flat timing of release 1.2, so a fix in the middle
+of a channel can't be made in metal within the period. Only a fix near a
+mouth, within about 9 um of its cluster, fits that margin.
+
+Cost
+^^^^
+
+The spares' leakage at TT is 14.5 nW in a tile and 53.3 nW at the top,
+0.17 uW for the block. Their clock pins add 234 sinks to the tree's
+20,236, and those toggle every cycle. With its spares the tile's sign-off
+measured 9.73 mW at TT, against 9.58 mW before, and the top's 126.83 mW
+for the block, against 124.10 mW and the limit of 129 mW. The tie cells
+carry no current and the spare gates' inputs never switch, so the static
+drop moves only with the clock pins' current.
+
+Check
+^^^^^
+
+``make g1200-spares-lane`` and ``make g1200-spares-valu`` check each
+level's routed layout against the record that placement writes of every
+spare (``reports/4_place_spares.rpt``). They fail where a spare is missing,
+moved or resized, where a gate input is not on its cluster's tie cell or an
+output has a load, where a tie cell is not a TIELO or drives anything but
+its cluster's spares, where a spare flop's data input is not on its tie, its
+clock comes off the tree or on the other edge, its scan enable off
+``scan_en``, or it is off a chain, and where a cell lies beyond the reach.
+They write the list of spares with their places, which the hand-off set
+carries. ``make g1200-spares-check`` runs both on the layouts and on broken
+copies, each of which must fail.
 
 Floorplan
 ---------

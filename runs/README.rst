@@ -339,3 +339,58 @@ routing overflow. A dash means the stage did not produce the figure.
      - 0
      - grade 2,336 and 4,073
      - Release 1.2
+   * - 1,200 MHz grade tile with spare cells, whole sign-off (FAIL: every check that reads the netlist, on tie nets named like their tie cells)
+     - working tree before cd47bfe
+     - tile
+     - GDS, sign-off
+     - \-
+     - \-
+     - \-
+     - none
+     - \-
+     - \-
+     - 1,200 MHz grade with spare cells
+   * - 1,200 MHz grade tile with spare cells and tie nets renamed, whole sign-off (PASS, 28 checks)
+     - layout of cd47bfe
+     - tile
+     - GDS, sign-off
+     - +12.2
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 2,371
+     - 1,200 MHz grade with spare cells
+   * - 1,200 MHz grade top, spares of round 1 (103 clusters), whole sign-off stopped before ``mutants`` and ``drc`` (25 checks passed)
+     - working tree before cd47bfe
+     - top
+     - GDS, sign-off
+     - \-
+     - 0
+     - \-
+     - 4 tracks after repair, left to detailed routing
+     - \-
+     - \-
+     - 1,200 MHz grade with spare cells
+   * - 1,200 MHz grade top, trials of the routing margins and spare settings (global route and flow only)
+     - working tree before cd47bfe
+     - top
+     - global route, final stage
+     - +2.3 to +10.0 (flow)
+     - 0
+     - \-
+     - 1 to 137 tracks, see the record
+     - \-
+     - \-
+     - 1,200 MHz grade with spare cells
+   * - 1,200 MHz grade, both levels with spares (round 4), figure checks with ``--record``
+     - cd47bfe
+     - grade
+     - GDS, sign-off of some checks
+     - tile +12.2, top +2.7 (``ld_data[980]``)
+     - 0
+     - tile +10.2, top +10.3
+     - 1 track after repair at the top, left to detailed routing
+     - \-
+     - 2,371 and 4,375
+     - 1,200 MHz grade with spare cells

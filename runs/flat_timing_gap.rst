@@ -77,6 +77,71 @@ Fix
   tile's operand register, stands in for them, as the README's open items
   say.
 
+Port budgets from the mean
+--------------------------
+
+The specification counts every port budget from the mean clock arrival at
+the top's registers. The constraints ask for it through the sign-off
+helper's ``at_mean_arrival``, which hands the timer the register nearest
+the mean as a reference pin. Each timer then takes that pin's arrival on
+its own side of the check, and neither counts from the mean. This was read
+on release 1.2's top in the working folder, from flat timing and from a
+sign-off ``slack`` run on the same extraction, in the ``func`` mode at SS,
+on the path from ``u_export.head`` to ``ex_data[166]``:
+
+::
+
+   term                          router (flat)   sign-off   from the mean
+   launch clock, late                 649.28      649.10
+   data arrival                       962.38      962.22
+   reference at capture               550.95      632.32        592.6
+                                    (early)      (late)
+   common-path credit                 +25.30        0
+   uncertainty, output delay      -28, -418   -28, -418    -28, -418
+   slack                               +0.86      +57.09       +17.22
+
+On the same path sign-off reads 56.2 ps more than flat timing: 81.4 ps of
+the reference's late arrival against its early one, less 25.3 ps of credit
+that only the router gives, and 0.2 ps of delay calculation. Extraction,
+derates and the set of registers in the mean are the same on both sides.
+The +16.0 ps that release 1.2 compared with flat timing's +0.9 ps was
+sign-off's worst path, from ``u_counters.events[2]`` to
+``u_counters.exports[31]``, which has no port budget and which flat timing
+read at +15.9 ps. On inputs both timers launch from the reference's late
+arrival for setup and its early one for hold, 41.7 ps on the safe side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class at SS
+     - Router, reference pin
+     - Sign-off, reference pin
+     - From the mean
+   * - ``ex_data`` setup
+     - +0.9 ps
+     - +57.1 ps
+     - +17.2 ps
+   * - ``ex_data`` hold
+     - +90.0 ps
+     - +146.5 ps
+     - +106.4 ps
+   * - ``ld_data`` setup
+     - +15.2 ps
+     - +16.8 ps
+     - +56.8 ps
+   * - ``ld_data`` hold
+     - +4.1 ps
+     - +5.8 ps
+     - +45.7 ps
+
+Flat timing now counts every port budget from the mean: while it reads the
+constraints, each port delay is shifted by the mean arrival of the top's
+registers, added on an input and taken from an output, and given against
+the clock's edge. The sign-off side lies inside the sign-off command, which
+counts an output budget about 40 ps on the optimistic side. It stays open
+in the README as a ``tool:`` item, with flat timing standing in for the
+output budgets.
+
 Not checked
 -----------
 
