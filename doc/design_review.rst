@@ -489,7 +489,8 @@ that covers it. A cover marked *not yet* has no run behind it so far.
      - placement of both levels, which stops on a missing cell
    * - R8-6
      - Mouth clusters 35 to 39 um from the channel cells cost up to 187 ps
-       on a fix, where the write-data paths keep 77 ps.
+       on a fix, where the write-data paths keep 77 ps (50.5 ps in
+       release 1.3).
      - major
      - The specification states that a fix in the middle of a channel
        can't be made in metal within the period; the README lists it.

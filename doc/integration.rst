@@ -10,9 +10,9 @@ top. The ports and their behaviour are in the interface guide
 in the specification (*Jadraque-VALU specification*).
 
 Figures in this guide come from the whole sign-off of release 1.1 (see
-the run record *Release 1.1*), except in the section on the 1,200 MHz grade,
-whose figures come from its own sign-off (run record *1,200 MHz grade,
-closure*). Every figure that rests on the SRAMs' timing or
+the run record *Release 1.1*), except in the sections on the 1,200 MHz
+grade, whose figures come from its own sign-off (run records *1,200 MHz
+grade, closure* and *Release 1.3*). Every figure that rests on the SRAMs' timing or
 power is an estimate, because the kit's SRAM views are typical only.
 
 Changes in release 1.1
@@ -110,6 +110,60 @@ To take the faster grade:
   location, so their lengths and order differ from release 1.1's.
 - Nothing changes in the floorplan, the routing around the macro, the
   register map or the protocol of any port.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is the 1,200 MHz grade laid out again with spare cells in the
+tile and in the top, so that a later logic fix can be made in metal alone.
+The function, the register map, the outline, the pins and the supply pins
+are those of release 1.2 and 1.1: the grade's abstract is again compared
+with release 1.1's pin by pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - abstract, pins, supply pins
+     - release 1.1's
+     - the same
+   * - spare cells
+     - none
+     - 15 clusters of 13 spares in each tile, 114 clusters of 7 at the top;
+       the set lists them in ``valu_lane_spares.lst`` and
+       ``valu_spares.lst``
+   * - scan chains 0 to 7, 8 to 10, 11
+     - 2,012 to 2,016, 1,352, 56 flops
+     - 2,028 to 2,032, 1,389, 59 flops, the spare flops among the rest
+   * - views
+     - release 1.2's set
+     - every view written again from the new layouts
+   * - power at TT on the workload
+     - 124.10 mW
+     - 126.83 mW (at most 129 mW)
+   * - static drop of the top, VDD and VSS
+     - 1.37% and 1.37%
+     - 1.47% and 1.39%
+   * - the macro's own sign-off, setup at SS and hold at FF
+     - 16.0 ps and 5.8 ps
+     - 2.7 ps and 10.3 ps
+
+What changes for you: swap the views and regenerate your scan patterns from
+the new netlist, since every chain holds the spare flops. Allow for the
+higher current in your grid, about 2.7 mW more than release 1.2. The
+setup slack of the macro's own sign-off is now on the ``ld_data`` inputs,
+whose budget both timers count from the reference register's late
+arrival, about 42 ps on the safe side. Nothing changes
+in the floorplan, the routing around the macro or your power grid.
+
+A later fix on the spares is made on the macro's own routed layout, on its
+metal and via layers only. It keeps the outline, the pins and the
+abstract, so your floorplan and routing stay as they are, and you take new
+timing models and a new netlist and GDS from the block. The spares are
+scan flops on the chains and gates whose inputs are tied low, so a fix
+that uses a spare flop moves no chain.
 
 Views
 -----

@@ -1166,10 +1166,11 @@ a port is made on the logic behind its buffer.
 
 The cells in a pair channel and its mouths have a reach of 40 um to a mouth
 cluster, which costs up to 187 ps on the two wires. Their paths, from the
-tiles' ``res_data`` through the write-data multiplexers to the SRAMs, kept
-77 ps of setup at SS in flat timing of release 1.2, so a fix in the middle
-of a channel can't be made in metal within the period. Only a fix near a
-mouth, within about 9 um of its cluster, fits that margin.
+tiles' ``res_data`` through the write-data multiplexers to the SRAMs, keep
+50.5 ps of setup at SS in flat timing of release 1.3 (``u_lane4`` to
+``u_rf_b1_z``), less than the two wires cost at 5 um, so a fix on those
+paths inside a channel can't be made in metal within the period. The mouth
+clusters serve the channel's other paths, which have more margin.
 
 Cost
 ^^^^

@@ -394,3 +394,14 @@ routing overflow. A dash means the stage did not produce the figure.
      - \-
      - 2,371 and 4,375
      - 1,200 MHz grade with spare cells
+   * - release run ``make signoff RELEASE=1`` (SIGNOFF PASS at all five levels, the grade with spare cells; every own script passed)
+     - 1d2104c
+     - all
+     - GDS, sign-off with ``--release``
+     - base tile +22.1, 1.0.1 top +24.6, ECO +24.7, grade tile +12.2, grade top +2.7 (flat +16.1)
+     - 0
+     - +7.4, +9.6, +7.8, +10.2, +10.3 (flat +27.7 at SS, +10.2 at FF)
+     - 1 track after repair at the grade top, left to detailed routing
+     - 0
+     - grade 2,371 and 4,375
+     - Release 1.3

@@ -92,6 +92,11 @@ check, and one whole sign-off of the first round.
      - 1 track, horizontal, at (307.8, 91.2) um
      - +10.0 ps, +10.3 ps
 
+Round 4's layouts were signed off in the release run (record *Release
+1.3*): SIGNOFF PASS with ``--release`` at both levels, the top with +2.7 ps
+of setup on the ``ld_data[980]`` input, +10.3 ps of hold at FF, 126.83 mW
+and a static drop of 1.47% on VDD and 1.39% on VSS.
+
 The first round's whole sign-off passed every check that it reached
 (``lock`` to ``ir``, 25 checks, static drop 1.30%) and was stopped before
 ``mutants`` and ``drc`` when the plan changed. The spare check then found
@@ -168,5 +173,6 @@ Not checked
 -----------
 
 No fix was tried on the spares. The reach is derived, not measured on a
-changed layout. The channels' write-data paths keep less margin than a fix
-from a mouth cluster costs, so a fix inside a channel needs base layers.
+changed layout. The channels' write-data paths keep 50.5 ps in flat timing,
+less than a fix from a mouth cluster costs, so a fix on them inside a
+channel needs base layers.

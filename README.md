@@ -1,78 +1,82 @@
 # Jadraque-VALU
 
 Jadraque-VALU is the FP32 dot-product ALU and register file of a GPU shader
-core, built as an ASAP7 hard macro for a 1,066.67 MHz core clock, and from
-release 1.2 also in a 1,200 MHz grade. Eight lanes
+core, built as an ASAP7 hard macro for a 1,066.67 MHz core clock and, from
+release 1.2, also in a 1,200 MHz grade. Eight lanes
 execute DP4, DP3 or DPH on vec4 registers with swizzle, negate and absolute
 value, and one source can come from a uniform buffer shared by all lanes.
 The block has two levels: the lane tile `valu_lane`, hardened once and placed
 eight times, and the top `valu` with eight register SRAMs, one uniform SRAM
 and the issue, load, export and AHB-Lite logic.
 
-![Routed top of release 1.1: tile rows above and below, SRAMs in the spine, the M6 supply pairs across the tiles](runs/valu_eco1.png)
+![Routed top of the 1,200 MHz grade in release 1.3, its spare cells highlighted: tile rows above and below, SRAM pairs in the spine](runs/valu_1200_spares.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds a 1,200 MHz grade of release 1.1: the same function,
-outline, pins and supply pins, laid out again for a `core_clk` of 833 ps,
-so the GPU top can take either grade without moving a wire. The 1,066.67
-MHz grade stays as released in 1.1 and still rebuilds byte for byte.
-`make g1200-TARGET` runs any tile or top target for the grade in
-`build/valu_lane_1200` and `build/valu_1200`, from the constraints in
-`constraints/grade_1200`, and `signoff/valu_lane_1200.toml` and
-`signoff/valu_1200.toml` sign it off. The specification's section
-*1,200 MHz grade* derives its budgets, and the integration notes compare
-the grades.
+Release 1.3 is the 1,200 MHz grade with spare cells in both levels, so that
+a logic fix found after release can be made in metal alone: 15 clusters in
+the tile (210 cells) and 114 at the top (912 cells), each of gates, a scan
+flop on the clock tree and the chains, and a tie cell, within 18 um of every
+cell of the tile and 20 um of every cell of the top. The specification's
+section *Spare cells* derives the mix, the count and the reach, and `make
+g1200-spares-lane` and `make g1200-spares-valu` check them on the routed
+layouts. The function, outline, pins and supply pins are those of releases
+1.1 and 1.2. The 1,066.67 MHz grade stays as released in 1.1, without spares,
+and still rebuilds byte for byte.
 
-Release 1.2 is signed off: `make signoff RELEASE=1` at commit 5f6c099,
-from a clean checkout placed beside the locked limits with an empty build
-folder and HOME, rebuilt releases 1.0.1 and 1.1 byte for byte and gave
-SIGNOFF PASS with `--release` for the base tile (28 checks), release
-1.0.1's top (30), the ECO (31), the grade's tile (28) and the grade's top
-(31), and every own script passed on both grades' layouts (6,772 s, record
-*Release 1.2*). Two earlier release runs found a static drop of 1.518% on
-the grade top, fixed by spreading the broadcast launch registers (commit
-c8c2630), and a figure recorded from the layout before that fix.
+Release 1.3 is signed off: `make signoff RELEASE=1` at commit 1d2104c, from
+a clean checkout placed beside the locked limits with an empty build folder
+and HOME, rebuilt releases 1.0.1 and 1.1 byte for byte and gave SIGNOFF
+PASS with `--release` for the base tile (28 checks), release 1.0.1's top
+(30), the ECO (31), the grade's tile with spares (28) and the grade's top
+with spares (31), and every own script passed on both grades' layouts, the
+spare check among them (5,269 s, record *Release 1.3*). Release 1.2 still
+builds from its release commit, 5f6c099.
 
-Earlier releases: 1.1 (commit a2f80a9) added the `EX_HOLD` counter as a
-functional ECO on the routed top of 1.0.1 (commit 09d8335), which followed
-1.0 (commit 5fa91cb). Their records are in `runs/`.
+Release history: 1.0 (commit 5fa91cb) was the first sign-off; 1.0.1
+(commit 09d8335) kept the top's rows off its edges and gave the hand-off
+set its shift models and read-back checks; 1.1 (commit a2f80a9) added the
+`EX_HOLD` counter as a functional ECO on the routed top of 1.0.1; 1.2
+(commit 5f6c099) added the 1,200 MHz grade without spares. Their records
+are in `runs/`.
 
 ## Targets and results
 
 Figures for the 1,066.67 MHz grade are those of release 1.1's release run
-(commit a2f80a9, record *Release 1.1*), which the release run of 1.2
-repeats byte for byte. Figures for the 1,200 MHz grade are from its
-sign-offs and own scripts on the closed layouts (commit 91baf0a, record
-*1,200 MHz grade, closure*) and the release run at commit 5f6c099 (record
-*Release 1.2*), which repeated them. All are at the slow corner (SS,
-0.63 V, 100 C) with 5% derates unless the row says otherwise.
+(commit a2f80a9, record *Release 1.1*), which the release run of 1.3
+repeats byte for byte; its flat timing, which now counts the port budgets
+from the mean, is from the release run of 1.3. Figures for the 1,200 MHz
+grade are from the release run of 1.3 at commit 1d2104c (record *Release
+1.3*), on the layouts of commit cd47bfe (record *1,200 MHz grade with spare
+cells*). All are at the slow corner (SS, 0.63 V, 100 C) with 5% derates
+unless the row says otherwise.
 
-| Target | Specification | 1,066.67 MHz (release 1.1) | 1,200 MHz (release 1.2) |
+| Target | Specification | 1,066.67 MHz (release 1.1) | 1,200 MHz (release 1.3) |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS with `--release` (28 checks) | SIGNOFF PASS with `--release` (28 checks), release run at 5f6c099 |
-| Sign-off, top | SIGNOFF PASS | ECO: SIGNOFF PASS with `--release` (31 checks); release 1.0.1 rebuilt: SIGNOFF PASS with `--release` (30 checks), both in the release run at 5f6c099 | SIGNOFF PASS with `--release` (31 checks), release run at 5f6c099 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS with `--release` (28 checks) | SIGNOFF PASS with `--release` (28 checks) |
+| Sign-off, top | SIGNOFF PASS | ECO: SIGNOFF PASS with `--release` (31 checks); release 1.0.1 rebuilt: SIGNOFF PASS with `--release` (30 checks), both in the release run at 1d2104c | SIGNOFF PASS with `--release` (31 checks) |
 | Drop-in | same outline, pins and pin order as the release it replaces | ECO's `[frozen]` against release 1.0.1's routed top passes (597 cells added, none moved) | `[frozen]` against release 1.1's routed top passes (ports, pins, pin order, outline); the abstract matches release 1.1's in outline and all 2,256 pins (`make g1200-handoff-check`) |
 | Locked limits and goals | compared | LOCK PASS; tile die 3,448.8 um2 (at most 3,449), top 84,967.1 um2 (at most 84,968) | LOCK PASS; the same die areas and goals |
-| Core clock setup | 937.5 ps, 833 ps | tile +22.1 ps, top +24.7 ps | tile +14.6 ps, top +16.0 ps |
-| Hold at FF | met | tile +7.4 ps, top +7.8 ps | tile +8.6 ps, top +5.8 ps |
-| Flat timing, `func` | setup and hold at SS and FF | setup +12.5 ps at SS, +157.1 ps at FF; hold +25.2 ps at SS, +7.9 ps at FF | setup +0.9 ps at SS (the export data outputs), +126.0 ps at FF; hold +4.1 ps at SS, +8.1 ps at FF |
-| Flat timing, `shift` | setup and hold at SS and FF | setup +86.0 ps at SS, +527.5 ps at FF | setup +201.4 ps at SS, +521.2 ps at FF; hold as in `func` |
-| Broadcast | `bc_in` within the tile's budget at every tile | 520 ps budget; fourth tiles met in flat timing | 475 ps budget; `bc_in` at 286.1, 471.4, 259.7 and 436.2 ps after the mean at `u_lane0`, `u_lane3`, `u_lane4`, `u_lane7` (flat timing, sign-off's extraction) |
-| Skew | 100 ps over the registers of both levels | 43.5 ps at the top's registers; 53.2 ps over registers and SRAM clock pins | 35.4 ps at the top's registers (sign-off); 45.2 ps over the registers of both levels, 56.3 ps with the SRAM clock pins (flat timing) |
-| Insertion delay | mean at the top's registers 595 ps, within 50 ps | 607.2 ps (sign-off goal) | 592.4 ps (sign-off goal); 592.6 ps in flat timing |
-| Static IR drop | 0.5% tile, 1.5% top, per rail | tile 0.21% and 0.19%, top 1.11% and 1.19% | tile 0.19% and 0.19%, top 1.37% and 1.37% |
-| Power at TT on the workload | reported; 1,200 MHz at most 129 mW | 109.2 mW | tile 9.58 mW, top 124.10 mW |
-| Global routing overflow before detailed routing | none | none at either level | tile none; top 3 tracks after the first route and 2 after repair, horizontal, in gcells just inside the pin edge of `u_rf_b0_w`, left to detailed routing, which ended with no violation |
-| Outline, utilization, channels, free M7 tracks, facing pins | frozen outline; 58%; 10 um; every third M7 track free; one track a pair | pass (`make eco1-targets`) | pass (`make g1200-targets`): 57.73%, 9.936 um, 160 pairs on each of six tile pairs |
-| SLVT share | 25% of cells at most | 0% at both levels | 0% at both levels (tile 5,822 LVT of 15,050 cells, top 11,378 of 31,329) |
+| Spare cells | mix and count from the level's logic, about 1 to 2%; every cell within a derived reach | none | tile: 15 clusters, 195 spares (1.5% of 13,232 cells), every cell within 14.6 um (18 um allowed); top: 114 clusters, 798 spares (2.5% of 31,563 logic cells), every cell within 19.3 um (20 um allowed), channel cells within 39.4 um of a mouth cluster (40 um); the spare check fails on each of its 14 broken copies at each level |
+| Core clock setup | 937.5 ps, 833 ps | tile +22.1 ps, top +24.7 ps | tile +12.2 ps, top +2.7 ps (the `ld_data[980]` input) |
+| Hold at FF | met | tile +7.4 ps, top +7.8 ps | tile +10.2 ps, top +10.3 ps |
+| Flat timing, `func` | setup and hold at SS and FF | setup +12.5 ps at SS, +167.1 ps at FF; hold +25.2 ps at SS, +7.9 ps at FF (release run of 1.3, budgets from the mean) | setup +16.1 ps at SS, +125.0 ps at FF; hold +27.7 ps at SS, +10.2 ps at FF |
+| Flat timing, `shift` | setup and hold at SS and FF | setup +86.0 ps at SS, +527.5 ps at FF | setup +188.8 ps at SS, +521.8 ps at FF; hold as in `func` |
+| Broadcast | `bc_in` within the tile's budget at every tile | 520 ps budget; fourth tiles met in flat timing | 475 ps budget; `bc_in` into the fourth tiles with 167.3 ps (`u_lane3`) and 173.7 ps (`u_lane7`) of setup in flat timing |
+| Skew | 100 ps over the registers of both levels | 43.5 ps at the top's registers; 53.2 ps over registers and SRAM clock pins | 30.6 ps at the top's registers (sign-off); 34.0 ps over the registers and SRAM clock pins of both levels (flat timing) |
+| Insertion delay | mean at the top's registers 595 ps, within 50 ps | 607.2 ps (sign-off goal) | 616.2 ps (sign-off goal and flat timing) |
+| Static IR drop | 0.5% tile, 1.5% top, per rail | tile 0.21% and 0.19%, top 1.11% and 1.19% | tile 0.19% and 0.27%, top 1.47% and 1.39% |
+| Power at TT on the workload | reported; 1,200 MHz at most 129 mW | 109.2 mW | tile 9.73 mW, top 126.83 mW |
+| Global routing overflow before detailed routing | none | none at either level | tile none; top 1 track after repair, left to detailed routing, which ended with no violation |
+| Outline, utilization, channels, free M7 tracks, facing pins | frozen outline; 58%; 10 um; every third M7 track free; one track a pair | pass (`make eco1-targets`) | pass (`make g1200-targets`): 57.73% (58.47% with the spares), 9.936 um, 160 pairs on each of six tile pairs |
+| SLVT share | 25% of cells at most | 0% at both levels | 0% at both levels (tile 5,705 LVT of 15,305 cells, top 12,773 of 32,475) |
 | Peak and mixed rate | 1.0 operation a cycle; mixed reported | 1.000 and 0.836 | 1.000 and 0.836 at 833 ps |
 | Coverage, mutants | 90% of lines and branches; 85% of mutants, 70% in control | tile 100% and 100%, top 99.8% and 99.6%; 30 of 30 and 19 of 20 | coverage: tile 100% and 100%, top 99.5% and 99.1%; mutants: tile 100% and 100%, top 100% and 95% in control (the same surviving control mutant) |
 | Four-state runs | every bench run from an unknown and a random start | 36 of 36 | 36 of 36 at 833 ps (`make g1200-bench-four-state`) |
-| Scan | chains stitched tile to tile | 12 chains shift through the routed top | 12 chains shift through the routed top (2,012 to 2,016 flops through the tiles, 1,352 in each of chains 8 to 10, 56) |
+| Scan | chains stitched tile to tile | 12 chains shift through the routed top | 12 chains shift through the routed top (2,028 to 2,032 flops through the tiles, 1,389 in each of chains 8 to 10, 59), spare flops among them |
 | Tile latency, dependent read | 12 cycles pin to pin at most; within 20 cycles of acceptance | 8 cycles; A+14 | the same RTL: 8 cycles; A+14 |
-| Size | about 241,000 cells planned | tile 13,332 cells at synthesis; both levels 118,440 cells after layout | tile 13,232 cells at synthesis; both levels 117,776 cells after layout |
-| Hand-off set | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, tile abstract | 19 files and a manifest; every check passes and fails on its broken copies | the same for release 1.2, plus the drop-in check against release 1.1's abstract |
+| Size | about 241,000 cells planned | tile 13,332 cells at synthesis; both levels 118,440 cells after layout | tile 13,232 cells at synthesis; both levels 117,841 cells after layout (sign-off's count) |
+| Hand-off set | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, tile abstract | 19 files and a manifest; every check passes and fails on its broken copies | 21 files with the lists of spares and a manifest naming release 1.3; every check passes and fails on its broken copies, and the drop-in check against release 1.1's abstract passes |
 
 The tile has about 13,300 cells after synthesis in either grade, under half
 of its planned 28,000, so the planned size is corrected in the
@@ -80,20 +84,34 @@ specification; no logic was added to reach a count.
 
 ## What is open
 
-- The 1,200 MHz grade's flat timing has +0.9 ps of setup on the export
-  data outputs, where the top's sign-off reads +16.0 ps, and +4.1 ps of
-  hold at SS (+8.1 ps at FF).
+- tool: the sign-off command counts an output budget from its reference
+  register's late arrival at capture for setup, and the early one for hold,
+  not from the specification's mean arrival, so it reads every output port
+  about 40 ps on the optimistic side: `ex_data[166]` at +57.1 ps where the
+  mean gives +17.2 ps (release 1.2's layout, record *Flat timing against
+  sign-off*). No sign-off item fails on it. Flat timing, which now counts
+  every port budget from the mean, stands in for the output budgets.
+- The grade's top goes to detailed routing with 1 track of global-route
+  overflow after repair (1 after the first route), on a horizontal gcell
+  edge just south of `u_rf_b0_w` at the mouth of the east pair channel,
+  with `VALU_OVERFLOW_TRACKS` at 8. The overflow at the SRAM pin edges that
+  release 1.2 left is gone (M6 keeps no margin over the SRAMs), and three
+  trials on the margins left 1 to 137 tracks (record *1,200 MHz grade with
+  spare cells*). Detailed routing ended with no violation.
+- A fix on the write-data paths inside an SRAM pair channel can't be made
+  in metal within the period: the mouth clusters stand up to 39.4 um from
+  the channel's cells, which costs up to 187 ps on a fix, and those paths
+  keep 50.5 ps in flat timing. A fix on a full adder's sum output needs a
+  spare within 6.6 um. No fix on the spares has been tried.
+- The grade top's sign-off reads +2.7 ps of setup on the load port input
+  `ld_data[980]`, a budget that both timers launch from the reference's
+  late arrival, 41.7 ps on the safe side of the mean. Its static drop on
+  VDD is 1.468% against 1.5%, up from 1.37% in release 1.2, at a clock
+  buffer in the west strip.
+- The 1,066.67 MHz grade has no spare cells.
 - The grade's broadcast first hop is bounded only in the layout; sign-off
   times the broadcast by the period, and flat timing of `bc_in` at every
   tile stands in (record *1,200 MHz grade, closure*).
-- The grade's top went to detailed routing with 2 tracks of global-route
-  overflow left after repair (3 after the first route): two horizontal
-  gcell edges just inside the pin edge of `u_rf_b0_w`, where M6 is the only
-  horizontal layer over the SRAM, used by the east pair channel's
-  write-data and read wiring. Detailed routing ended with no violation.
-- The grade tile's own final stage reads -4.8 ps of hold on `res_data`
-  against its -65 ps minimum, where sign-off, which takes the budgets'
-  reference once, reads +8.6 ps.
 - The sign-off caps a bench at 12 runs, so the ECO's run `export_hold`
   takes the place of `random` with seed 3, which no longer runs at
   sign-off. No drawn mutant fell in the new counter or its decode; five
@@ -131,7 +149,7 @@ sign-off and judges every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` calls it): model checks, both benches with mutants and coverage, the ECO's patches with its bench and its cone comparison, the tile through placement with floorplan check, equivalence and early sign-off, the routed tile, the top through placement, the scan and reset simulations, the top bench in four states, and the 1,200 MHz grade's configurations through lock and design and its tile through placement with floorplan check, equivalence and early sign-off |
+| `make ci` | the test command of CI (`.ci/run` calls it): model checks, both benches with mutants and coverage, the ECO's patches with its bench and its cone comparison, the tile through placement with floorplan check, equivalence and early sign-off, the routed tile, the top through placement, the scan and reset simulations, the top bench in four states, and the 1,200 MHz grade's configurations through lock and design and its tile through placement with its spare cells, floorplan check, equivalence, early sign-off and spare check |
 | `make lane-views` | the tile from RTL to GDS, netlist, LEF and Liberty at SS, TT and FF |
 | `make valu-place` | the top through placement |
 | `make valu-final` | the top through routing, the hold repair on the extracted wires, and GDS |
@@ -141,9 +159,10 @@ sign-off and judges every level.
 | `make eco1` | the functional ECO of release 1.1 on the routed top of release 1.0.1, into `build/eco1`: the patches applied to copies of the RTL and bench, synthesis, the changed cones, the cones copied into the routed database, placement, routing, repair, fill, final database, GDS and pictures |
 | `make eco1-cones-check` | the ECO's cone comparison on the real netlists and on broken copies that must fail |
 | `make eco1-handoff`, `make eco1-handoff-check`, `make eco1-targets`, `make eco1-flat-timing`, `make eco1-scan-sim-valu`, `make eco1-xprop-sim`, `make eco1-bench-four-state` | the hand-off set of release 1.1 and the own scripts, on the ECO's layout |
-| `make signoff` | both grades from the checkout to GDS and through their sign-offs: the base tile, release 1.0.1's top and the ECO on it, then the 1,200 MHz grade's tile and top, with every own script on the ECO's and the grade's layouts; each top's sign-off starts only once its grade's tile sign-off has ended, and only if it passed; it runs outside CI, and `make signoff RELEASE=1` signs off every level with the release bars |
+| `make signoff` | both grades from the checkout to GDS and through their sign-offs: the base tile, release 1.0.1's top and the ECO on it, then the 1,200 MHz grade's tile and top with their spare cells, with every own script on the ECO's and the grade's layouts; each top's sign-off starts only once its grade's tile sign-off has ended, and only if it passed; it runs outside CI, and `make signoff RELEASE=1` signs off every level with the release bars |
 | `make signoff-g1200` | the 1,200 MHz grade's steps of `make signoff`, with only the base builds that the grade reads (the tile's views, release 1.0.1's top, the ECO and its abstract); `RELEASE=1` as above |
-| `make g1200-TARGET` | any tile or top target for the 1,200 MHz grade, in its own build folders; `make g1200-handoff`, `make g1200-handoff-check` (with the drop-in check against release 1.1's abstract), `make g1200-targets`, `make g1200-flat-timing`, `make g1200-scan-sim-valu`, `make g1200-xprop-sim` and `make g1200-bench-four-state` are its hand-off set and own scripts |
+| `make g1200-TARGET` | any tile or top target for the 1,200 MHz grade, in its own build folders; `make g1200-handoff` (with the lists of the spare cells), `make g1200-handoff-check` (with the drop-in check against release 1.1's abstract), `make g1200-targets`, `make g1200-flat-timing`, `make g1200-scan-sim-valu`, `make g1200-xprop-sim` and `make g1200-bench-four-state` are its hand-off set and own scripts |
+| `make g1200-spares-lane`, `make g1200-spares-valu`, `make g1200-spares-check` | the spare cells of the grade's routed tile and top against the placement's record, with the list of spares, and both on broken copies that must fail; `make g1200-valu-image-spares` draws the top's spares |
 | `make targets`, `make flat-timing` | the own scripts for the targets that sign-off does not measure, and flat timing across both levels |
 | `signoff run signoff/valu_lane.toml`, `signoff run signoff/valu.toml`, `signoff run signoff/valu_eco1.toml`, `signoff run signoff/valu_lane_1200.toml`, `signoff run signoff/valu_1200.toml` | the sign-off of each level, of the ECO against the released routed top, and of the grade's levels |
 
