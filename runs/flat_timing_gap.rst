@@ -82,7 +82,7 @@ Port budgets from the mean
 
 The specification counts every port budget from the mean clock arrival at
 the top's registers. The constraints ask for it through the sign-off
-helper's ``at_mean_arrival``, which hands the timer the register nearest
+command's ``at_mean_arrival``, which hands the timer the register nearest
 the mean as a reference pin. Each timer then takes that pin's arrival on
 its own side of the check, and neither counts from the mean. This was read
 on release 1.2's top in the working folder, from flat timing and from a
