@@ -102,7 +102,7 @@ VALU_LAYOUT_FILES += $(VALU_ROUTING_STEPS)
 # With M6 free of its margin over the SRAMs and 10% on M5 and M7, one track
 # stays over after repair, on a horizontal gcell edge just south of the east
 # pair's west SRAM at the mouth of its channel. Which edges overflow changes
-# with any change upstream, from one track to eleven in the trials. The
+# with any change upstream, from 1 to 75 tracks in the trials. The
 # detailed route stage fails on any violation, so it decides whether that
 # track was there.
 VALU_OVERFLOW_TRACKS = 8
