@@ -17,7 +17,8 @@ Release 1.3 is the 1,200 MHz grade with spare cells in both levels, so that
 a logic fix found after release can be made in metal alone: 15 clusters in
 the tile (210 cells) and 114 at the top (912 cells), each of gates, a scan
 flop on the clock tree and the chains, and a tie cell, within 18 um of every
-cell of the tile and 20 um of every cell of the top. The specification's
+cell of the tile and 20 um of every cell of the top, whose SRAM pair
+channels are served from clusters at their mouths. The specification's
 section *Spare cells* derives the mix, the count and the reach, and `make
 g1200-spares-lane` and `make g1200-spares-valu` check them on the routed
 layouts. The function, outline, pins and supply pins are those of releases
