@@ -191,7 +191,8 @@ Reset as seen at the ports
 While ``core_rst_n`` is low, ``op_ready``, ``ld_ready`` and ``ex_valid`` are
 low from the moment it falls, and no transfer is taken on those ports. After
 the core reset ends, operations accepted before it are gone: their writes are
-dropped, and their exports are not sent. Register file and uniform buffer
+dropped, except one due at the first ``core_clk`` edge of the reset, which
+is made, and their exports are not sent. Register file and uniform buffer
 values written before the reset stay, except for writes still in flight. A
 load in flight leaves some of its components written and the others
 unchanged. ``MODE`` and the counters are 0. ``op_ready`` and ``ld_ready`` rise

@@ -607,7 +607,8 @@ and their valid bits have one. The SRAM contents are never reset.
    * - ``core_rst_n``
      - 24 cycles of ``core_clk`` and 6 of ``fab_clk`` (22.5 ns)
      - the intake, D, the slot tables, the active load and export, the load
-       and export buffers, every operation in flight (its write is dropped),
+       and export buffers, every operation in flight (its write is dropped unless it is due at
+       the first ``core_clk`` edge of the reset),
        ``MODE`` and the counters, the core side of the register crossing, and
        through a two-stage pipeline the tiles' valid bits
    * - ``fab_rst_n``
@@ -617,9 +618,10 @@ and their valid bits have one. The SRAM contents are never reset.
 The core reset is long enough for its synchronizer and the tile pipeline,
 and for the register crossing: ``STATUS.CORE_RESET`` needs up to three
 ``fab_clk`` edges to be seen, the slave one more to drop a waiting request,
-and the core side two ``core_clk`` edges to see it fall. A load that has booked some of its
-writes when the core reset is asserted leaves those components written and
-the others unchanged. The register file and uniform buffer keep every other
+and the core side two ``core_clk`` edges to see it fall. A register or uniform write due at the first
+``core_clk`` edge of the reset, from an operation or a load, is made, and
+every later write is dropped, so a load in flight can leave some components
+written and the others unchanged. The register file and uniform buffer keep every other
 value.
 
 While the core reset is asserted, ``op_ready``, ``ld_ready`` and ``ex_valid``
