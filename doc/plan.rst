@@ -419,8 +419,10 @@ Top pipeline
 
 Edges are rising edges of ``core_clk``. A request is accepted at edge ``A``
 when its valid and ready were both high in the cycle before ``A``. Positions
-in a slot table count edges ahead: in the cycle before edge ``t``, slot 0 is
-edge ``t`` and slot ``k`` is edge ``t+k``.
+in a slot table count edges ahead: in the cycle before edge ``t``, slot 0 is edge ``t`` and slot ``k`` is edge ``t+k``. Every condition below
+is taken in the cycle before its edge, so an operation that issues, an export
+that completes or an entry that leaves at that edge still counts, unless the
+text says otherwise.
 
 Intake and decode
 ~~~~~~~~~~~~~~~~~
