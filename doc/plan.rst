@@ -629,8 +629,9 @@ value.
 While the core reset is asserted, ``op_ready``, ``ld_ready`` and ``ex_valid``
 are low. The registered signals are also gated by the synchronizer's output,
 which falls at once with the port, so no transfer is taken at the first edge
-of a reset. After the synchronizer releases, ``op_ready`` and ``ld_ready``
-rise in the next cycle.
+of a reset. The synchronizer releases at the second
+``core_clk`` edge after the port rises, and ``op_ready`` and ``ld_ready``
+are high from that edge.
 
 ``fab_rst_n`` is the bus reset that the AHB-Lite master shares, and its
 release is synchronous to ``fab_clk``, as AMBA requires. The master drives
