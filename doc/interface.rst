@@ -301,6 +301,6 @@ Access timing
 A fabric register is read or written with no wait state. An access to a core
 register gets wait states until the core domain has carried it out, and ends
 within 10 ``fab_clk`` cycles with both domains out of reset. A counter read
-returns the counter's value at the ``core_clk`` edge at which the core domain
-takes the request. The ERROR response takes two cycles: ``ahb_hresp`` high
+returns the value that the counter holds in the cycle before the
+``core_clk`` edge at which the core domain takes the request. The ERROR response takes two cycles: ``ahb_hresp`` high
 with ``ahb_hreadyout`` low, then both high.
