@@ -202,7 +202,9 @@ While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
 OKAY. An access in the first cycle after the release is carried out, with
 wait states until the slave has left reset. The core domain is not affected by
 a fabric reset alone, and the fabric domain is not affected by a core reset
-alone, apart from ``STATUS.CORE_RESET`` and the ERROR responses above.
+alone, apart from ``STATUS.CORE_RESET`` and the ERROR responses above. A core
+register write whose access a fabric reset cuts off may or may not be carried
+out.
 
 The minimum reset lengths are in the specification (section Resets).
 
