@@ -146,6 +146,12 @@ with release 1.1's pin by pin.
    * - static drop of the top, VDD and VSS
      - 1.37% and 1.37%
      - 1.47% and 1.39%
+   * - ``core_clk`` insertion delay at SS
+     - 592.4 ps
+     - 616.2 ps
+   * - threshold voltages
+     - tile 5,822 LVT of 15,050 cells, top 11,378 LVT of 31,329
+     - tile 5,705 LVT of 15,305 cells, top 12,773 LVT of 32,475
    * - the macro's own sign-off, setup at SS and hold at FF
      - 16.0 ps and 5.8 ps
      - 2.7 ps and 10.3 ps
