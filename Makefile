@@ -14,6 +14,7 @@ include tests/targets/targets.mk
 include tests/spares/spares.mk
 include flow/eco.mk
 include flow/eco_checks.mk
+include flow/eco2.mk
 
 # Design
 VERILOG_FILES    = $(sort $(wildcard rtl/valu_lane*.sv)) rtl/valu_clock_gate.sv
