@@ -181,9 +181,9 @@ class Layout:
             target.writelines(self.lines)
 
 
-def spare_of_role(spares, role, layout=None):
+def spare_of_role(spares, role, layout=None, used=()):
     for spare in spares:
-        if spare["role"] == role and (layout is None or spare["name"] in layout.components):
+        if spare["role"] == role and spare["name"] not in used and (layout is None or spare["name"] in layout.components):
             return spare
     fail(f"no spare {role} in the record")
 
@@ -300,7 +300,12 @@ def main():
     parser.add_argument("--sites", type=int, default=3)
     parser.add_argument("--reach", type=float)
     parser.add_argument("--channel-reach", type=float)
+    parser.add_argument("--used", help="list of the spares that metal-only ECOs used, which no case takes")
     arguments = parser.parse_args()
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as listing:
+            used = {line.split()[2] for line in listing if line.startswith("used ")}
 
     macros, site_width = read_lefs(arguments.lef)
     record_lines, clusters, spares = read_record(arguments.record_in)
@@ -326,7 +331,7 @@ def main():
         fail(f"{case} needs --def-out")
     if case == "tie_high" and not arguments.record_out:
         fail("tie_high needs --record-out")
-    gate = spare_of_role(spares, "gate", layout)
+    gate = spare_of_role(spares, "gate", layout, used)
     flop = spare_of_role(spares, "flop", layout) if case in ("flop_data", "flop_clock", "clock_inverted") else None
 
     # Remove a gate with its connections
@@ -359,7 +364,7 @@ def main():
     # Give a gate the next larger drive of its function
     elif case == "resized":
         for spare in spares:
-            if spare["role"] != "gate" or spare["name"] not in layout.components:
+            if spare["role"] != "gate" or spare["name"] not in layout.components or spare["name"] in used:
                 continue
             larger = resized_master(macros, spare["master"])
             if larger:

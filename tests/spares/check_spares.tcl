@@ -143,6 +143,43 @@ dict for {name cluster} $clusters { dict incr kinds [dict get $cluster kind] }
 set cluster_counts [join [lmap {kind count} $kinds { list $count $kind }] {, }]
 say "[dict size $clusters] clusters ($cluster_counts) and [dict size $spares] spares recorded"
 
+# Read the spares that metal-only ECOs have used
+# Each line names the patch gate, the spare, its cell, its place in um and the
+# gate's depth, as the ECO stage writes them. A used spare is a gate of the
+# record whose inputs and output now carry the patch's nets: it is left out of
+# the tie and output checks and of the list of free spares, and its cluster
+# still serves the reach with the spares it has left.
+set used [dict create]
+set used_file [setting SPARE_USED]
+if {$used_file ne ""} {
+  if {![file exists $used_file]} { stop "no list of used spares $used_file" }
+  set channel [open $used_file]
+  set number 0
+  foreach line [split [read $channel] \n] {
+    incr number
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line " "]
+    if {[llength $fields] != 7 || [lindex $fields 0] ne "used"} {
+      fault "used spare" "line $number of $used_file ($line) does not parse"
+      continue
+    }
+    lassign $fields - gate name master
+    if {![dict exists $spares $name]} {
+      fault "used spare" "$name ($gate) is not in the record"
+    } elseif {[dict get $spares $name role] ne "gate"} {
+      fault "used spare" "$name ($gate) is a [dict get $spares $name role], not a gate"
+    } elseif {[dict get $spares $name master] ne $master} {
+      fault "used spare" "$name ($gate) is a [dict get $spares $name master] in the record, not a $master"
+    } elseif {[dict exists $used $name]} {
+      fault "used spare" "$name is used twice"
+    } else {
+      dict set used $name $gate
+    }
+  }
+  close $channel
+  say "[dict size $used] spares used by metal-only ECOs, listed in $used_file"
+}
+
 # Check names, clusters and clocks against each other
 dict for {name spare} $spares {
   set cluster [dict get $spare cluster]
@@ -536,6 +573,19 @@ foreach name [lsort [dict keys $spares]] {
     continue
   }
 
+  # Check that a used gate drives the patch
+  if {$role eq "gate" && [dict exists $used $name]} {
+    set loaded 0
+    foreach out [signal_outputs $inst] {
+      set net [$out getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set loaded 1 }
+    }
+    if {!$loaded} {
+      fault "used spare" "$name is listed as used by [dict get $used $name], but its output drives nothing"
+    }
+    continue
+  }
+
   # Check a gate's inputs on its cluster's ties, and its outputs unloaded
   if {$role eq "gate"} {
     foreach iterm [signal_inputs $inst] {
@@ -626,6 +676,9 @@ foreach name [lsort [dict keys $spares]] {
       fault "flop scan output" "$name/QN also drives [lrange $other 0 3]"
     }
   }
+}
+if {$used_file ne ""} {
+  verdict "used spare" "every used spare is a gate of the record and drives the patch"
 }
 verdict "tie load" "every tie drives spares of its own cluster only"
 verdict "gate input" "every gate input is on a tie of its cluster"
@@ -764,7 +817,7 @@ set list_file [setting SPARE_LIST]
 set rows {}
 dict for {name spare} $spares {
   set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
+  if {$inst eq "NULL" || [dict exists $used $name]} continue
   lassign [$inst getLocation] x y
   lappend rows [list [dict get $spare cluster] $name [[$inst getMaster] getName] [um $x] [um $y] [dict get $spare role] [dict get $spare clock]]
 }
@@ -776,7 +829,7 @@ foreach row [lsort -index 0 -dictionary [lsort -index 1 -dictionary $rows]] {
   puts $channel "$name $master $x $y $cluster $role $clock"
 }
 close $channel
-say "list of [llength $rows] spares written to $list_file"
+say "list of [llength $rows] free spares written to $list_file[expr {[dict size $used] ? ", [dict size $used] used ones left out" : ""}]"
 
 # Summarize
 set masters {}

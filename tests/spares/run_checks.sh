@@ -66,7 +66,7 @@ break_and_check() {
         record_option=(--record-out "$broken_record")
     fi
     if python3 tests/spares/break_spares.py "$def" "$record" --case "$name" --def-out "$work/$name.def" --lef $CHECK_LEFS \
-        "${record_option[@]}"; then
+        "${record_option[@]}" "${used_option[@]}"; then
         expect_failure "$name" "$expected" "$work/$name.def" "$broken_record"
     else
         echo "spares check: $level $name has no broken copy"
@@ -74,6 +74,12 @@ break_and_check() {
     fi
     rm -f "$work/$name.def"
 }
+
+# Broken copies take free spares, not those that an ECO used
+used_option=()
+if [ -n "${SPARE_USED:-}" ]; then
+    used_option=(--used "$SPARE_USED")
+fi
 
 # Break the spares
 break_and_check removed "FAILED missing: "
@@ -105,6 +111,13 @@ grep "^#" "$record" > "$work/empty.rpt"
 expect_failure empty_record "empty record" "$def" "$work/empty.rpt"
 { cat "$record"; echo "spare spare_extra INVx2_ASAP7_75t_R 0 0"; } > "$work/bad_line.rpt"
 expect_failure bad_line "FAILED record: line [0-9]+ .* does not parse" "$def" "$work/bad_line.rpt"
+
+# List a free spare as used by an ECO
+if [ -n "${SPARE_USED:-}" ]; then
+    free=$(awk '$1 == "spare" && $8 == "gate" { print $2, $3; exit }' "$record")
+    { cat "$SPARE_USED"; echo "used broken_gate ${free% *} ${free#* } 0 0 1"; } > "$work/used_free.rpt"
+    SPARE_USED="$work/used_free.rpt" expect_failure used_free "FAILED used spare: " "$def" "$record"
+fi
 
 # Cut the layout short
 head -c 200000 "$def" > "$work/cut.def"

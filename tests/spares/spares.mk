@@ -9,6 +9,8 @@ SPARES_LANE_LIST   = $(REPORTS_DIR)/spares.lst
 SPARES_VALU_DEF    = $(VALU_RESULTS)/8_final.def
 SPARES_VALU_RECORD = $(VALU_REPORTS)/4_place_spares.rpt
 SPARES_VALU_LIST   = $(VALU_REPORTS)/spares.lst
+# Spares that a metal-only ECO used, as its stage lists them; none where empty
+SPARES_VALU_USED   =
 SPARES_WORK        = $(VALU_RESULTS)/spares_check
 
 # The tile has no pair channel, so its channel reach stays empty.
@@ -16,7 +18,7 @@ SPARES_LANE_ENV = env PNR_CMD='$(PNR_CMD)' CHECK_LEFS='$(TECH_LEF) $(SC_LEF)' CH
   CHECK_DEF=$(SPARES_LANE_DEF) SPARE_RECORD=$(SPARES_LANE_RECORD) \
   SPARE_REACH='$(SPARE_REACH_LANE)' SPARE_CHANNEL_REACH= SPARE_CHANNEL_MOUTH=
 SPARES_VALU_ENV = env PNR_CMD='$(PNR_CMD)' CHECK_LEFS='$(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(LANE_LEF)' CHECK_LIBS='$(LIB_FILES)' \
-  CHECK_DEF=$(SPARES_VALU_DEF) SPARE_RECORD=$(SPARES_VALU_RECORD) \
+  CHECK_DEF=$(SPARES_VALU_DEF) SPARE_RECORD=$(SPARES_VALU_RECORD) SPARE_USED=$(SPARES_VALU_USED) \
   SPARE_REACH='$(SPARE_REACH_VALU)' SPARE_CHANNEL_REACH='$(SPARE_CHANNEL_REACH)' SPARE_CHANNEL_MOUTH='$(SPARE_CHANNEL_KEEP_OUT)'
 
 # Stop where a reach limit is not set, as in the base grade, which has no spares
