@@ -1373,3 +1373,55 @@ The ECO is bounded as follows.
      - Each added cell drives a net of its own (about 600), and the start nets
        that gain or lose a pin (about 250) are routed again. The router also
        moves some neighbours to make room.
+
+Functional ECO 2
+----------------
+
+Release 1.4 makes ``SB_HOLD`` and ``BANK_HOLD`` count as section Counters
+states when D reads a uniform entry whose write a load has already booked
+at the read edge: rule 1 holds that operation, so the cycle counts under
+``SB_HOLD``. Releases 1.1 to 1.3 counted it under ``BANK_HOLD``, because
+only rule 4 saw a booked uniform write. Issue and data do not change.
+
+Both grades take the change as a functional ECO on their routed tops, and
+from the same RTL patch, applied after ECO 1's. The scoreboard class of
+the two counter events gains ``d_b_uniform & ub_write_q & (ub_row ==
+d_b_index)``. Such a cycle is always held by rule 4 as well, so in gates it
+moves from one event register to the other: with ``hit`` for the new term,
+``events[3]`` takes ``old_sb | old_bank & hit`` and ``events[4]`` takes
+``old_bank & !hit``, where ``old_sb`` and ``old_bank`` are the nets that
+drove their data pins before. The change takes 29 gates (an 8-bit comparison of the registers'
+inverted outputs, the booked term, and the two gates ahead of the event
+registers), all of them cells that the 1,200 MHz grade's top clusters hold:
+``INVx2``, ``NAND2x1``, ``NOR2x1``, ``OAI22x1`` and ``AO22x1``.
+
+* The base grade adds them as new cells beside what they connect to, on
+  release 1.1's routed top. No start cell moves or changes size.
+* The 1,200 MHz grade makes the change in metal alone on release 1.3's
+  routed top. Each gate takes a free spare of its function: an OAI22 with
+  A2 and B2 left on the tie net serves as a NAND2, and a NOR2 with B left
+  low as an inverter. The spares are chosen along the line from the source
+  registers to the event registers, about 90 um apart, and then moved or
+  swapped while that shortens the wires. No cell is added, moved or
+  resized, and the used spares leave the list of free ones.
+
+The ECO is bounded as follows in each grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Reason
+   * - cells added
+     - at most 60 in the base grade, none in the 1,200 MHz grade
+     - The patch has 29 gates; the rest allows for repair buffers. The
+       faster grade uses its spares.
+   * - cells moved
+     - 0
+     - A start cell that moves takes its wires with it.
+   * - nets rerouted
+     - at most 150
+     - The patch drives 29 nets of its own, and 20 start nets and the
+       clusters' tie nets gain or lose pins. The rest allows for the
+       router's moves around them.
