@@ -18,10 +18,18 @@ ifeq ($(GRADE),1200)
 ECO2_START   = build/valu_1200
 ECO2_RESULTS = build/valu_1200_eco2
 ECO2_SCRIPT  = flow/eco/spare_eco.tcl
+ECO2_SIGNOFF_CONFIG = signoff/valu_1200_eco2.toml
+ECO2_IMAGE_SCRIPT   = flow/eco/spares_used_image.tcl
+ECO2_IMAGE_INPUT    = $(ECO2_REPORTS)/eco_spares.rpt
+ECO2_IMAGE          = $(ECO2_REPORTS)/eco_spares.png
 else
 ECO2_START   = $(ECO1_RESULTS)
 ECO2_RESULTS = build/eco2
 ECO2_SCRIPT  = flow/eco/eco2.tcl
+ECO2_SIGNOFF_CONFIG = signoff/valu_eco2.toml
+ECO2_IMAGE_SCRIPT   = flow/eco/image.tcl
+ECO2_IMAGE_INPUT    = $(ECO2_REPORTS)/eco_cells.rpt
+ECO2_IMAGE          = $(ECO2_REPORTS)/eco_cells.png
 endif
 ECO2_REPORTS = $(ECO2_RESULTS)/reports
 
@@ -67,7 +75,10 @@ eco2-final: eco2-layout
 	$(call valu_stage,8_final,$(ECO2_RESULTS)/7_eco.odb $(VALU_CORNER_FILES) flow/valu/final.tcl flow/valu/clock_report.tcl flow/valu/check_m7.tcl,$(RCX_RULES),$(ECO2_RESULTS)/8_final.def,$(VALU_CORNERS_ENV) $(PNR_CMD) flow/valu/final.tcl)
 	$(call valu_stage,8_final_gds,$(ECO2_RESULTS)/8_final.def $(LANE_GDS) $(LANE_LEF) flow/valu/gds_merge.py,$(SC_GDS) $(SC_LEF) $(SRAM_LEF) $(KLAYOUT_TECH_FILE),$(ECO2_RESULTS)/8_final.gds,env VALU_RESULTS=$(ECO2_RESULTS) SRAM_LEF='$(SRAM_LEF)' LANE_LEF=$(LANE_LEF) LANE_GDS=$(LANE_GDS) klayout -zz -r flow/valu/gds_merge.py)
 
+# Pictures of the ECO's cells
+# The viewer stays open after an error in its script, so a time limit ends it.
 eco2-image: eco2-final
+	$(call valu_stage,8_images,$(ECO2_RESULTS)/8_final.def $(ECO2_IMAGE_INPUT) $(ECO2_IMAGE_SCRIPT),,$(ECO2_IMAGE),$(VALU_ENV) TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads $(VALU_THREADS) -no_splash -gui $(ECO2_IMAGE_SCRIPT))
 
 eco2: eco2-image
 
