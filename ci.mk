@@ -24,10 +24,12 @@ ci-bench:
 	signoff run signoff/valu_lane.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench_valu_lane
 	signoff run signoff/valu.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench_valu
 
-# The ECO's patches on copies of the RTL and bench, and its bench
+# Both ECOs' patches on copies of the RTL and bench, and the bench of ECO 2,
+# whose patched bench holds ECO 1's tests too
 ci-eco1:
 	$(MAKE) --no-print-directory eco1-sources
-	signoff run signoff/valu_eco1.toml -j $(CI_JOBS) --only lock,design,bench --out build/signoff/ci_bench_valu_eco1
+	$(MAKE) --no-print-directory eco2-sources
+	signoff run signoff/valu_eco2.toml -j $(CI_JOBS) --only lock,design,bench --out build/signoff/ci_bench_valu_eco2
 
 # Top synthesis, early sign-off of its netlist, and its placement
 ci-valu:
@@ -50,10 +52,11 @@ ci-checks:
 # The 1,200 MHz grade: both configurations through lock and design, and the
 # grade's tile through placement with its spare cells, its floorplan check,
 # equivalence, early sign-off and the spare check on the placed tile. The
-# grade's top reads the same patched RTL and bench as the ECO, whose bench
-# ci-eco1 runs, so it is not run twice.
+# grade's ECO reads the same patched RTL and bench as the base grade's ECO 2,
+# whose bench ci-eco1 runs, so it is not run twice.
 ci-g1200:
 	signoff run signoff/valu_lane_1200.toml -j $(CI_JOBS) --only lock,design --out build/signoff/ci_design_valu_lane_1200
 	signoff run signoff/valu_1200.toml -j $(CI_JOBS) --only lock,design --out build/signoff/ci_design_valu_1200
+	signoff run signoff/valu_1200_eco2.toml -j $(CI_JOBS) --only lock,design --out build/signoff/ci_design_valu_1200_eco2
 	$(MAKE) --no-print-directory g1200-ci-lane
 	$(MAKE) --no-print-directory g1200-spares-lane SPARES_LANE_DEF=build/valu_lane_1200/4_place.def

@@ -11,11 +11,13 @@ SIGNOFF_JOBS ?= 4
 RELEASE ?= 0
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
-# Release 1.0.1 is rebuilt and signed off, then the ECO is made on its routed
-# top and signed off with the release bars. The own scripts run on the ECO's
-# layout, which is the shipped design of the base grade from release 1.1 on.
-# The 1,200 MHz grade then builds its tile and its top, whose pins come from
-# the ECO's routed top, and its own scripts run on its layouts.
+# Release 1.0.1 is rebuilt and signed off, then ECO 1 is made on its routed
+# top and signed off with the release bars, as release 1.1 shipped it, and
+# ECO 2 on ECO 1's routed top. The own scripts run on ECO 2's layout, which
+# is the shipped design of the base grade from release 1.4 on. The 1,200 MHz
+# grade then builds its tile and its top, whose pins come from ECO 1's routed
+# top, signs off that top as release 1.3 shipped it, makes ECO 2 on it in
+# metal alone, and runs its own scripts on the ECO's layout.
 #
 # flow/run_steps.sh runs the steps in this order. A step marked + goes to the
 # background, with its log in build/signoff/STEP.log; a step written
@@ -23,29 +25,31 @@ SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 # sign-off reads the sign-off runs of the levels that it instantiates (its
 # levels check, and the power of each tile), so each top's sign-off waits for
 # its grade's tile sign-off. Builds still overlap the sign-offs, and the tops'
-# sign-offs run side by side. If a tile's sign-off fails, its grade's tops are
-# not started, and make signoff names them and fails. The grade's flat timing
-# reads the sign-off runs' extraction, so it waits for both of the grade's
-# sign-offs.
+# sign-offs run side by side, three of them at most: the start tops of the
+# base grade run one after the other. If a tile's sign-off fails, its grade's
+# tops are not started, and make signoff names them and fails. The grade's
+# flat timing reads the sign-off runs' extraction, so it waits for the
+# sign-offs of its tile and its ECO.
 SIGNOFF_STEPS = lane-views +signoff-lane valu-final valu-image-route \
-  +signoff-valu@signoff-lane eco1 +signoff-eco1@signoff-lane \
-  eco1-handoff eco1-handoff-check eco1-targets eco1-flat-timing \
-  scan-sim eco1-scan-sim-valu eco1-xprop-sim eco1-bench-four-state \
+  +signoff-valu@signoff-lane eco1 +signoff-eco1@signoff-valu eco1-handoff \
+  eco2 +signoff-eco2@signoff-lane \
+  eco2-handoff eco2-handoff-check eco2-targets eco2-flat-timing \
+  scan-sim eco2-scan-sim-valu eco2-xprop-sim eco2-bench-four-state \
   $(SIGNOFF_GRADE_STEPS)
 SIGNOFF_GRADE_STEPS = g1200-lane-views +g1200-signoff-lane g1200-valu-final g1200-valu-image-route \
-  +g1200-signoff-valu@g1200-signoff-lane \
-  g1200-handoff g1200-handoff-check g1200-targets g1200-spares-check \
-  g1200-scan-sim g1200-scan-sim-valu g1200-xprop-sim g1200-bench-four-state \
-  g1200-flat-timing@g1200-signoff-lane,g1200-signoff-valu
+  +g1200-signoff-valu@g1200-signoff-lane g1200-eco2 +g1200-signoff-eco2@g1200-signoff-lane \
+  g1200-eco2-handoff g1200-eco2-handoff-check g1200-eco2-targets g1200-eco2-spares-check \
+  g1200-scan-sim g1200-eco2-scan-sim-valu g1200-eco2-xprop-sim g1200-eco2-bench-four-state \
+  g1200-eco2-flat-timing@g1200-signoff-lane,g1200-signoff-eco2
 
 # The 1,200 MHz grade alone
 # make signoff-g1200 builds only what the grade reads from the base (the
-# tile's views, release 1.0.1's top and the ECO, whose routed top gives the
-# pins, and the ECO's abstract, which the drop-in check compares with), then
+# tile's views, release 1.0.1's top and ECO 1, whose routed top gives the
+# pins, and ECO 1's abstract, which the drop-in check compares with), then
 # runs the grade's steps as make signoff does.
 SIGNOFF_GRADE_BASE = lane-views valu-final eco1 eco1-handoff
 
-.PHONY: signoff signoff-g1200 signoff-lane signoff-valu signoff-eco1
+.PHONY: signoff signoff-g1200 signoff-lane signoff-valu signoff-eco1 signoff-eco2
 
 signoff:
 	@MAKE="$(MAKE)" flow/run_steps.sh build/signoff $(SIGNOFF_STEPS); rc=$$?; \
@@ -64,3 +68,7 @@ signoff-valu:
 
 signoff-eco1:
 	signoff run signoff/valu_eco1.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/valu_eco1
+
+# ECO 2 of each grade, with the release bars, as ECO 1
+signoff-eco2:
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/$(basename $(notdir $(ECO2_SIGNOFF_CONFIG)))
