@@ -13,7 +13,9 @@ grade's layouts. Rows R8 are faults in the spare cells of release 1.3:
 R8-1 to R8-5 found in a review of the job's plan, R8-6 to R8-13 in a review
 of the specification's section *Spare cells* and its scripts by a reviewer
 who had no part in them, and R8-14 to R8-18 while laying out the grade with
-its spares. Each row gives the failing
+its spares. Rows R9 are faults found in making functional ECO 2 of release
+1.4: R9-1 in the released design, R9-2, R9-3 and R9-7 while writing its test,
+R9-4 to R9-6 while laying it out in both grades. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked *not yet* has no run behind it so far.
 
@@ -575,3 +577,70 @@ that covers it. A cover marked *not yet* has no run behind it so far.
      - Flat timing counts every port budget from the mean arrival. The
        sign-off side stays open as a ``tool:`` item.
      - flat timing of both grades
+   * - R9-1
+     - A DP4 reading uniform entry ``u`` is accepted one edge after a load
+       of ``u``. Once the load has booked its write at the DP4's read edge,
+       only rule 4 saw it, so the held cycle counted under ``BANK_HOLD``
+       (``SB_HOLD`` 0, ``BANK_HOLD`` 1) though rule 1 holds the operation.
+     - minor
+     - A booked uniform write to the entry that D reads joins the
+       scoreboard class of the counter events (section Functional ECO 2).
+       Issue is unchanged.
+     - bench run ``directed`` (cases ``uniform_load_then_operation``,
+       ``uniform_load_other_entry``, ``uniform_load_two_edges_ahead``,
+       ``uniform_load_late_dispatch``, and the counts of ``dr5``), which
+       fails with six count errors on the release 1.3 RTL; sign-off of both
+       ECOs
+   * - R9-2
+     - The bench's counter model bounds ``SB_HOLD`` and ``BANK_HOLD`` from
+       above, so random and workload runs cannot see a cycle counted in the
+       wrong one; only directed cases check the split, and several hazard
+       cases (``dr3_export_load``, ``dr3_op_load``, ``dr4``,
+       ``two_loads``, ``load_stream`` and others) check neither count.
+     - minor
+     - none yet
+     - *not yet*
+   * - R9-3
+     - *Register and uniform loads* said that a load dispatches where "D is
+       empty" without saying in which cycle; the counts of the late
+       dispatch case depend on it.
+     - minor
+     - Every condition of the top pipeline is taken in the cycle before its
+       edge (section Top pipeline).
+     - bench run ``directed`` (case ``uniform_load_late_dispatch``)
+   * - R9-4
+     - Each gate of the metal-only ECO took the free spare of its cell
+       nearest to where it would stand. With one NAND2 and one NOR2 in each
+       cluster, the comparison's tree scattered over the west end of the
+       top, and ``events[3]`` missed setup by 126 ps at 833 ps.
+     - major
+     - Spares are chosen in order of depth along the line from the source
+       registers to the event registers, may serve as another gate of the
+       same function, and move or swap while that shortens the wires.
+     - ECO stage of ``make g1200-eco2`` (+98.7 ps on ``events[3]``);
+       sign-off ``slack`` of the grade's ECO
+   * - R9-5
+     - The spare check took every used spare for a gate off its ties with
+       a loaded output, so it could not pass on a layout after a metal-only
+       ECO.
+     - minor
+     - The check reads the ECO stage's list of used spares, and leaves them
+       out of the tie checks and of the list of free spares.
+     - ``make g1200-eco2-spares-check`` (broken copy: a free spare listed as
+       used)
+   * - R9-6
+     - New cells of the base grade's ECO were named like their output nets
+       (``eco2_booked``), and sign-off's netlist reader stopped on the
+       clash.
+     - minor
+     - New cells are named ``eco2_gate_NAME``.
+     - sign-off ``equiv`` and ``structure`` of the base grade's ECO
+   * - R9-7
+     - The interface guide's register table calls ``SB_HOLD`` "cycles held
+       by the scoreboard" and ``BANK_HOLD`` cycles held by SRAM slots and
+       the tile entry, while the specification also counts under
+       ``SB_HOLD`` the active load's and export's unbooked accesses, and
+       under ``BANK_HOLD`` the holds of rule 6 (an aged load or export).
+     - minor
+     - none yet; the specification's section Counters holds
+     - *not yet*
