@@ -11,33 +11,33 @@ SIGNOFF_JOBS ?= 4
 RELEASE ?= 0
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
-# Release 1.0.1 is rebuilt and signed off, then ECO 1 is made on its routed
-# top and signed off with the release bars, as release 1.1 shipped it, and
-# ECO 2 on ECO 1's routed top. The own scripts run on ECO 2's layout, which
-# is the shipped design of the base grade from release 1.4 on. The 1,200 MHz
-# grade then builds its tile and its top, whose pins come from ECO 1's routed
-# top, signs off that top as release 1.3 shipped it, makes ECO 2 on it in
-# metal alone, and runs its own scripts on the ECO's layout.
+# Release 1.0.1's top, ECO 1 on it and the 1,200 MHz grade's top of
+# release 1.3 are rebuilt as the starts of ECO 2, which is made on ECO 1's
+# routed top and, in metal alone, on the grade's. ECO 2's layouts are the
+# shipped designs of both grades from release 1.4 on: they and both tiles
+# are signed off, with the release bars where RELEASE=1, and every own
+# script runs on the ECOs' layouts. The starts were signed off by the
+# release runs that shipped them, and their databases rebuild byte for byte
+# (the release record gives the checksums); make signoff-valu, signoff-eco1
+# and g1200-signoff-valu sign them off again on their own.
 #
 # flow/run_steps.sh runs the steps in this order. A step marked + goes to the
 # background, with its log in build/signoff/STEP.log; a step written
 # STEP@A starts only once step A has ended, and only if A passed. A level's
 # sign-off reads the sign-off runs of the levels that it instantiates (its
 # levels check, and the power of each tile), so each top's sign-off waits for
-# its grade's tile sign-off. Builds still overlap the sign-offs, and the tops'
-# sign-offs run side by side, three of them at most: the start tops of the
-# base grade run one after the other. If a tile's sign-off fails, its grade's
-# tops are not started, and make signoff names them and fails. The grade's
-# flat timing reads the sign-off runs' extraction, so it waits for the
-# sign-offs of its tile and its ECO.
-SIGNOFF_STEPS = lane-views +signoff-lane valu-final valu-image-route \
-  +signoff-valu@signoff-lane eco1 +signoff-eco1@signoff-valu eco1-handoff \
+# its grade's tile sign-off. Builds still overlap the sign-offs, and the two
+# tops' sign-offs run side by side. If a tile's sign-off fails, its grade's
+# top is not started, and make signoff names it and fails. The grade's flat
+# timing reads the sign-off runs' extraction, so it waits for the sign-offs
+# of its tile and its ECO.
+SIGNOFF_STEPS = lane-views +signoff-lane valu-final valu-image-route eco1 eco1-handoff \
   eco2 +signoff-eco2@signoff-lane \
   eco2-handoff eco2-handoff-check eco2-targets eco2-flat-timing \
   scan-sim eco2-scan-sim-valu eco2-xprop-sim eco2-bench-four-state \
   $(SIGNOFF_GRADE_STEPS)
 SIGNOFF_GRADE_STEPS = g1200-lane-views +g1200-signoff-lane g1200-valu-final g1200-valu-image-route \
-  +g1200-signoff-valu@g1200-signoff-lane g1200-eco2 +g1200-signoff-eco2@g1200-signoff-lane \
+  g1200-eco2 +g1200-signoff-eco2@g1200-signoff-lane \
   g1200-eco2-handoff g1200-eco2-handoff-check g1200-eco2-targets g1200-eco2-spares-check \
   g1200-scan-sim g1200-eco2-scan-sim-valu g1200-eco2-xprop-sim g1200-eco2-bench-four-state \
   g1200-eco2-flat-timing@g1200-signoff-lane,g1200-signoff-eco2
