@@ -29,6 +29,21 @@ valu_1200,setup_slack_ns,0.002686
 valu_1200,synth_cells,13279
 valu_1200,timed_endpoints,34319
 valu_1200,wire_length_um,1.05532e+06
+valu_1200_eco2,bench_mixed_ops_per_cycle,0.836
+valu_1200_eco2,bench_ops_per_cycle,1
+valu_1200_eco2,cell_area_um2,4375.44
+valu_1200_eco2,core_area_um2,83772.5
+valu_1200_eco2,die_area_um2,84967.1
+valu_1200_eco2,excepted_endpoints,13957
+valu_1200_eco2,exceptions,18
+valu_1200_eco2,hold_slack_ns,0.010313
+valu_1200_eco2,max_delays_ns,9.583
+valu_1200_eco2,period_ns,0.833
+valu_1200_eco2,power_mw,126.843
+valu_1200_eco2,setup_slack_ns,0.003569
+valu_1200_eco2,synth_cells,13947
+valu_1200_eco2,timed_endpoints,34319
+valu_1200_eco2,wire_length_um,1.05635e+06
 valu_eco1,bench_mixed_ops_per_cycle,0.836
 valu_eco1,bench_ops_per_cycle,1
 valu_eco1,cell_area_um2,3918.46
@@ -44,6 +59,21 @@ valu_eco1,setup_slack_ns,0.024653
 valu_eco1,synth_cells,13078
 valu_eco1,timed_endpoints,33977
 valu_eco1,wire_length_um,1.03015e+06
+valu_eco2,bench_mixed_ops_per_cycle,0.836
+valu_eco2,bench_ops_per_cycle,1
+valu_eco2,cell_area_um2,3921.39
+valu_eco2,core_area_um2,83772.5
+valu_eco2,die_area_um2,84967.1
+valu_eco2,excepted_endpoints,13615
+valu_eco2,exceptions,18
+valu_eco2,hold_slack_ns,0.007763
+valu_eco2,max_delays_ns,9.6875
+valu_eco2,period_ns,0.9375
+valu_eco2,power_mw,109.177
+valu_eco2,setup_slack_ns,0.025094
+valu_eco2,synth_cells,13137
+valu_eco2,timed_endpoints,33977
+valu_eco2,wire_length_um,1.03066e+06
 valu_lane,cell_area_um2,2293
 valu_lane,core_area_um2,3389.41
 valu_lane,die_area_um2,3448.81
