@@ -12,7 +12,8 @@ in the specification (*Jadraque-VALU specification*).
 Figures in this guide come from the whole sign-off of release 1.1 (see
 the run record *Release 1.1*), except in the sections on the 1,200 MHz
 grade, whose figures come from its own sign-off (run records *1,200 MHz
-grade, closure* and *Release 1.3*). Every figure that rests on the SRAMs' timing or
+grade, closure* and *Release 1.3*), and in the section on release 1.4,
+whose figures come from its release run (run record *Release 1.4*). Every figure that rests on the SRAMs' timing or
 power is an estimate, because the kit's SRAM views are typical only.
 
 Changes in release 1.1
@@ -171,13 +172,71 @@ timing models and a new netlist and GDS from the block. The spares are
 scan flops on the chains and gates whose inputs are tied low, so a fix
 that uses a spare flop moves no chain.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 makes ``SB_HOLD`` and ``BANK_HOLD`` count as the interface
+guide's register table and the specification's section Counters state
+when an operation reads a uniform entry that a load has just written: the
+cycles in which it waits for the entry count under ``SB_HOLD``. Releases 1.1
+to 1.3 counted them under ``BANK_HOLD``, a few cycles in a thousand on a
+workload that loads a uniform entry and reads it soon after. Issue timing,
+results and every other counter are unchanged. Both grades take the fix as
+a functional ECO on their routed macros (specification, section Functional
+ECO 2), so the outline, the pins, the supply pins, the tiles, the SRAMs and
+the scan chains are those of the release each replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base grade, release 1.1
+     - Base grade, release 1.4
+     - 1,200 MHz grade, release 1.3
+     - 1,200 MHz grade, release 1.4
+   * - cells
+     - \-
+     - 29 added, none moved
+     - \-
+     - none added or moved: 29 spare gates carry the fix in metal alone
+   * - free spare cells at the top
+     - none
+     - none
+     - 114 clusters of 7 (``valu_spares.lst``)
+     - the same clusters less the 29 used gates (``valu_spares.lst`` lists
+       the free ones)
+   * - the macro's own sign-off, setup at SS and hold at FF
+     - 24.7 ps and 7.8 ps
+     - 25.1 ps and 7.8 ps
+     - 2.7 ps and 10.3 ps
+     - 3.6 ps and 10.3 ps
+   * - power at TT on the workload
+     - 109.2 mW
+     - 109.2 mW
+     - 126.83 mW
+     - 126.84 mW (at most 129 mW)
+   * - views
+     - release 1.1's set
+     - every view written again from the ECO's layout
+     - release 1.3's set
+     - every view written again from the ECO's layout
+
+What changes for you: if your software or tests read ``SB_HOLD`` and
+``BANK_HOLD``, expect the cycles above to move from one to the other. Swap
+the views of your grade, and regenerate your scan patterns from the new
+netlist, since the logic ahead of two counter registers changed; the chains,
+their lengths and their order are the same. Nothing changes in the
+floorplan, the routing around the macro or your power grid.
+
 Views
 -----
 
-``make eco1-handoff`` builds the set of release 1.1 from the ECO's layout
-into ``build/eco1/handoff``, and ``make handoff`` that of release 1.0.1 into
-``build/handoff``. Neither is kept in the repository. ``make
-eco1-handoff-check`` and ``make handoff-check`` run the checks below on each.
+``make eco2-handoff`` builds the set of release 1.4 from ECO 2's layout into
+``build/eco2/handoff``, and ``make g1200-eco2-handoff`` the 1,200 MHz
+grade's into ``build/valu_1200_eco2/handoff``. ``make eco1-handoff`` and
+``make handoff`` still build the sets of releases 1.1 and 1.0.1. None is kept
+in the repository. The matching ``-check`` targets run the checks below on
+each.
 
 .. list-table::
    :header-rows: 1

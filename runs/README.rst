@@ -405,3 +405,69 @@ routing overflow. A dash means the stage did not produce the figure.
      - 0
      - grade 2,371 and 4,375
      - Release 1.3
+   * - whole sign-off of release 1.3's steps on a new machine (every earlier layout rebuilt byte for byte; SIGNOFF PASS at all five levels)
+     - fab80bd
+     - all
+     - GDS, sign-off
+     - base tile +22.1, 1.0.1 top +24.6, ECO 1 +24.7, grade tile +12.2, grade top +2.7
+     - 0
+     - +7.4, +9.6, +7.8, +10.2, +10.3
+     - 1 track after repair at the grade top, left to detailed routing
+     - 0
+     - grade 2,371 and 4,375
+     - ECO 2 in both grades
+   * - ECO 2, base grade: 29 new cells on ECO 1's routed top
+     - afecb24
+     - top
+     - ECO stage
+     - +12.6 (event registers +193.1)
+     - 0
+     - +7.9
+     - \-
+     - 0
+     - \-
+     - ECO 2 in both grades
+   * - ECO 2, 1,200 MHz grade in metal alone, trial 1: nearest spare to each gate's estimate
+     - working tree before afecb24
+     - top
+     - ECO stage
+     - -126.0 (``events[3]``)
+     - \-
+     - +10.3
+     - \-
+     - 0
+     - \-
+     - ECO 2 in both grades
+   * - ECO 2, 1,200 MHz grade, trials 2 and 3: spares by depth along the line, with and without other forms of a gate
+     - working tree before afecb24
+     - top
+     - ECO stage
+     - +5.7 and -8.2 (``events[3]``)
+     - \-
+     - +10.3
+     - \-
+     - 0
+     - \-
+     - ECO 2 in both grades
+   * - ECO 2, 1,200 MHz grade, trial 4: then moves and swaps that shorten the wires (the layout)
+     - afecb24
+     - top
+     - ECO stage
+     - +10.1 (event registers +98.7)
+     - 0
+     - +10.3
+     - \-
+     - 0
+     - \-
+     - ECO 2 in both grades
+   * - ECO 2 of both grades, whole sign-offs with ``--record`` (SIGNOFF PASS, 30 checks each)
+     - 6d50743
+     - top
+     - GDS, sign-off
+     - base +25.1 (``ld_data[745]``), grade +3.6 (``ld_data[980]``)
+     - 0
+     - +7.8, +10.3
+     - \-
+     - 0
+     - 3,921 and 4,375
+     - ECO 2 in both grades
