@@ -1006,7 +1006,10 @@ more that compares the grade's abstract with release 1.1's, as ``make
 eco1-handoff`` writes it. The outline must be the same, and so must every
 pin, the supply pins included, in name, direction, use, layer and
 rectangles, so that the GPU top can take either grade without moving a wire.
-``make g1200-handoff-check-dropin`` runs that comparison alone.
+``make g1200-handoff-check-dropin`` runs that comparison alone. From
+release 1.4 the grade ships ECO 2's layout: ``make g1200-eco2-handoff``
+writes its set to ``build/valu_1200_eco2/handoff`` with the manifest naming
+release 1.4, and ``make g1200-eco2-handoff-check`` runs the same checks.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1201,7 +1204,13 @@ clock comes off the tree or on the other edge, its scan enable off
 ``scan_en``, or it is off a chain, and where a cell lies beyond the reach.
 They write the list of spares with their places, which the hand-off set
 carries. ``make g1200-spares-check`` runs both on the layouts and on broken
-copies, each of which must fail.
+copies, each of which must fail. After a metal-only ECO the checks also read
+the ECO stage's list of the spares it used (``reports/eco_spares.rpt``):
+each must be a gate of the record, used once, that drives the patch. Used
+spares are left out of the tie and output checks and of the list of free
+spares, and their clusters still count for the reach with the spares they
+have left. ``make g1200-eco2-spares-check`` runs them on ECO 2's layout, with
+one more broken copy that lists a free spare as used.
 
 Floorplan
 ---------
