@@ -471,3 +471,14 @@ routing overflow. A dash means the stage did not produce the figure.
      - 0
      - 3,921 and 4,375
      - ECO 2 in both grades
+   * - release run ``make signoff RELEASE=1`` (SIGNOFF PASS at both tiles and both ECO 2 tops; every own script passed)
+     - caf122f
+     - all
+     - GDS, sign-off with ``--release``
+     - base tile +22.1, base ECO 2 +25.1, grade tile +12.2, grade ECO 2 +3.6 (flat +16.1)
+     - 0
+     - +7.4, +7.8, +10.2, +10.3 (flat +27.7 at SS, +10.2 at FF)
+     - 1 track after repair at the grade's start top, left to detailed routing
+     - 0
+     - 3,921 and 4,375
+     - Release 1.4
