@@ -45,9 +45,8 @@ Release history: 1.0 (commit 5fa91cb) was the first sign-off; 1.0.1
 set its shift models and read-back checks; 1.1 (commit a2f80a9) added the
 `EX_HOLD` counter as a functional ECO on the routed top of 1.0.1; 1.2
 (commit 5f6c099) added the 1,200 MHz grade without spares; 1.3 (commit
-1d2104c) laid the grade out again with spare cells. Each rebuilds from its
-release commit, and releases 1.0.1, 1.1 and 1.3 also from this one, as the
-starts of the ECOs. No ECO script or patch has been retired: ECO 1's
+1d2104c) laid the grade out again with spare cells. Releases 1.0.1, 1.1 and 1.3 also rebuild from this commit, byte for byte,
+as the starts of the ECOs. No ECO script or patch has been retired: ECO 1's
 patches and scripts still build the start of ECO 2. Their records are in
 `runs/`.
 
