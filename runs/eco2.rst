@@ -162,7 +162,7 @@ uniform entries alike for writes and reads and so changes no output; the
 monitor catches both. The release run (record *Release 1.4*) signs the same
 layouts off with ``--release``.
 
-The same session's first ``make signoff``, on release 1.3's steps at
+The first ``make signoff`` on a new machine, on release 1.3's steps at
 commit fab80bd on a new machine, rebuilt every earlier layout byte for
 byte (base tile DEF and GDS 03b623da and 2ec58208, release 1.0.1's top
 7a51a600 and f2fe2f62, ECO 1 710d49a7 and 766a15ab, grade tile GDS

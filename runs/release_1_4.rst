@@ -139,8 +139,8 @@ ECO 1's DEF (710d49a7...) and GDS (766a15ab...), the grade's tile GDS
 (8f300a4a...) and release 1.3 top GDS (f59965f4...), the same checksums as
 the release runs of 1.1, 1.2 and 1.3; and ECO 2's DEF and GDS in the base
 grade (22886f0c..., 9ae983fb...) and in the grade (581e795b...,
-63006e44...). The starts' own sign-offs are not in this run: this
-session's first whole run, on release 1.3's steps at commit fab80bd, gave
+63006e44...). The starts' own sign-offs are not in this run: the
+whole run on release 1.3's steps at commit fab80bd, on the same machine, gave
 SIGNOFF PASS for release 1.0.1's top (30 checks), ECO 1 (31) and the
 grade's release 1.3 top (31) on the same checksums (record *ECO 2 in both
 grades*). The hand-off sets' manifests name release 1.4 and commit caf122f

@@ -37,8 +37,8 @@ SIGNOFF PASS with `--release` for the base tile (28 checks), the base
 grade's ECO 2 top (31), the grade's tile with spares (28) and the grade's
 ECO 2 top (31), and every own script passed on both ECO layouts, the spare
 check with the used spares among them (6,795 s, record *Release 1.4*). The
-starts were signed off again in this session's first whole run (record *ECO
-2 in both grades*), not in the release run.
+starts were signed off again by the whole run at commit fab80bd (record
+*ECO 2 in both grades*), not in the release run.
 
 Release history: 1.0 (commit 5fa91cb) was the first sign-off; 1.0.1
 (commit 09d8335) kept the top's rows off its edges and gave the hand-off
@@ -62,7 +62,7 @@ says otherwise.
 | Target | Specification | 1,066.67 MHz (release 1.4) | 1,200 MHz (release 1.4) |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS with `--release` (28 checks) | SIGNOFF PASS with `--release` (28 checks) |
-| Sign-off, top | SIGNOFF PASS | ECO 2: SIGNOFF PASS with `--release` (31 checks); its starts, release 1.0.1's top and ECO 1, rebuilt byte for byte and passed again in this session's first run (30 and 31 checks) | ECO 2: SIGNOFF PASS with `--release` (31 checks); its start, release 1.3's top, rebuilt byte for byte and passed again (31 checks) |
+| Sign-off, top | SIGNOFF PASS | ECO 2: SIGNOFF PASS with `--release` (31 checks); its starts, release 1.0.1's top and ECO 1, rebuilt byte for byte and passed again in the whole run at fab80bd (30 and 31 checks) | ECO 2: SIGNOFF PASS with `--release` (31 checks); its start, release 1.3's top, rebuilt byte for byte and passed again (31 checks) |
 | Drop-in | same outline, pins and pin order as the release it replaces | ECO 2's `[frozen]` against release 1.1's routed top passes: ports, pins, pin order, outline, placement and clock tree kept, 29 cells added, none moved, 51 nets rerouted | ECO 2's `[frozen]` against release 1.3's routed top passes with the same items kept: no cell added, moved or resized, 59 nets rerouted; the abstract matches release 1.1's in outline and all 2,256 pins (`make g1200-eco2-handoff-check`) |
 | Locked limits and goals | compared | LOCK PASS; tile die 3,448.8 um2 (at most 3,449), top 84,967.1 um2 (at most 84,968) | LOCK PASS; the same die areas and goals |
 | Spare cells | mix and count from the level's logic, about 1 to 2%; every cell within a derived reach | none | tile: 15 clusters, 195 spares (1.5% of 13,232 cells), every cell within 14.6 um (18 um allowed); top: 114 clusters, 798 spares (2.5% of 31,563 logic cells), of which ECO 2 uses 29 gates in 11 clusters; every cell within 19.3 um of a cluster (20 um allowed), channel cells within 39.4 um of a mouth cluster (40 um); the spare check passes with the used spares listed, and fails on each of its broken copies (14 at the tile, 15 at the top) |
@@ -97,7 +97,7 @@ specification; no logic was added to reach a count.
   not from the specification's mean arrival, so it reads every output port
   about 40 ps on the optimistic side: `ex_data[166]` at +57.1 ps where the
   mean gives +17.2 ps (release 1.2's layout, record *Flat timing against
-  sign-off*). No sign-off item fails on it. Flat timing, which now counts every port budget from the mean, stands in for the output budgets. Tried again in this session with the
+  sign-off*). No sign-off item fails on it. Flat timing, which now counts every port budget from the mean, stands in for the output budgets. Tried again with the
   installed sign-off (1.6d): its effective SDC still sets each output
   budget with `-reference_pin` on one register's clock pin, and it reads
   `ex_data[702]` at +67.8 ps on the grade's ECO 2 layout, +68.7 ps on
@@ -155,8 +155,8 @@ specification; no logic was added to reach a count.
   holds of rule 6 (design review row R9-7).
 - The release run signs off the shipped levels (both tiles and the two
   ECO 2 tops). Their starts (release 1.0.1's top, ECO 1 and release 1.3's
-  grade top) rebuild byte for byte and were signed off again in this
-  session's first whole run, not in the release run.
+  grade top) rebuild byte for byte and were signed off again in the
+  whole run at commit fab80bd, not in the release run.
 - The timing models give the export port less setup slack than the block's
   own sign-off (up to 16 ps in release 1.0), and the reset and clock-crossing
   bounds are looser in the models by about the clock insertion delay. The
